@@ -1,0 +1,219 @@
+==========================
+Medora-TRF interface
+==========================
+
+This document gives what is seen at the ports of ``medora_trf`` and what a
+testbench can check there. The function and the number formats are in the
+Medora-TRF block specification.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - bits
+     - edge
+     - clock and timing
+   * - clk
+     - in
+     - 1
+     - west
+     - 962 MHz (1039 ps in the constraints)
+   * - rst_n
+     - in
+     - 1
+     - west
+     - asynchronous, active low, at least 4 clk cycles
+   * - cluster_valid, cluster_data
+     - in
+     - 1, 128
+     - north
+     - clk, 470 ps input delay
+   * - cluster_ready
+     - out
+     - 1
+     - north
+     - clk, 470 ps output delay
+   * - track_valid, track_data
+     - out
+     - 1, 256
+     - south
+     - clk, 420 ps output delay
+   * - track_ready
+     - in
+     - 1
+     - south
+     - clk, 420 ps input delay
+   * - scan_clk
+     - in
+     - 1
+     - west
+     - 100 MHz, asynchronous to clk
+   * - scan_en, test_mode
+     - in
+     - 1, 1
+     - west
+     - static in each mode; 0 in functional operation
+   * - scan_in
+     - in
+     - 16
+     - west
+     - scan_clk, 4 ns
+   * - scan_out
+     - out
+     - 16
+     - west
+     - scan_clk, 4 ns; 0 in the RTL, chain outputs after scan insertion
+
+Every input goes straight into a register and every output comes from a
+register, except that ``cluster_ready`` and ``track_valid`` are also gated by
+the synchronized reset.
+
+Handshakes
+==========
+
+Both streams transfer a beat on a rising edge of ``clk`` at which valid and
+ready are both 1.
+
+The cluster stream is driven by the cluster finder. Once it raises
+``cluster_valid`` it must hold the beat until the beat is taken. ``cluster_ready``
+may fall in any cycle, and falls while the packet held in the input register
+has no room in its track's FIFO. The block accepts at most one packet per
+cycle.
+
+The track stream is driven by the block. A word, once offered, stays on
+``track_data`` with ``track_valid`` at 1 until the merger takes it. The only
+exception is a reset, which withdraws it. ``track_ready`` may change in any
+cycle.
+
+While the synchronized reset is asserted, ``cluster_ready`` and ``track_valid``
+are 0. They are 0 from the second or third ``clk`` edge after ``rst_n`` falls
+until after the release, and ``cluster_ready`` rises at the earliest in the
+second cycle after the synchronized reset is released. A beat accepted between
+the fall of ``rst_n`` and the synchronized reset is discarded.
+
+Output word
+===========
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - format
+   * - [23:0]
+     - y
+     - 24-bit signed, 1 pu (2^-5 mm)
+   * - [47:24]
+     - s
+     - 24-bit signed, 2^-16 mm per row
+   * - [71:48]
+     - c
+     - 24-bit signed, 2^-24 mm per row squared
+   * - [95:72]
+     - z
+     - 24-bit signed, 1 pu
+   * - [119:96]
+     - t
+     - 24-bit signed, 2^-16 mm per row
+   * - [143:120]
+     - P_yy
+     - 24-bit signed, 2^-16 mm2
+   * - [167:144]
+     - P_zz
+     - 24-bit signed, 2^-16 mm2
+   * - [191:168]
+     - chi-square sum
+     - 24-bit unsigned, 2^-8
+   * - [211:192]
+     - charge sum
+     - 20-bit unsigned, 8 ADC counts
+   * - [219:212]
+     - clusters used
+     - 8-bit unsigned
+   * - [227:220]
+     - outliers
+     - 8-bit unsigned
+   * - [234:228]
+     - last row
+     - 7-bit unsigned
+   * - [235]
+     - complete
+     - 1 if the track ended on its last cluster, 0 if a new seed closed it
+   * - [241:236]
+     - track number
+     - 6-bit unsigned
+   * - [249:242]
+     - dropped clusters
+     - 8-bit unsigned, saturating
+   * - [255:250]
+     - unknown packets
+     - 6-bit unsigned, saturating
+
+The state, covariance and counts are those of the last update written for the
+track, as the block specification defines them. A track that received no
+cluster reports its seed. The two counts are those at the cycle in which the
+word is loaded into the output register. They include every packet accepted
+before the cluster with the last flag (or the closing seed) was accepted, and
+no packet accepted after the word was first offered.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - requesters
+     - outcome
+   * - map banks
+     - lookup A, lookup B, map write
+     - One grant a cycle, decided in that cycle. Lookups A and B have fixed
+       slots of the modulo schedule and always win. A map write waits for the
+       first cycle with no lookup, then writes all its nodes at once. A lookup
+       in the same cycle as a write never occurs. A cluster that is queued or
+       in the engine when a map write is accepted can see the old or the new
+       nodes, in any mixture of lookups A and B, so that order is free. Every
+       lookup of a cluster accepted after the map write was written sees the
+       new nodes. A map write is applied to a known set of clusters only when
+       no cluster is queued or in the engine: every seeded track has had its
+       last cluster and its word has been taken on the track port.
+   * - track store
+     - engine read, engine write-back, seed write, output read
+     - The engine's read and write-back take fixed slots of the modulo
+       schedule. Seed writes and output reads take the other cycles. A track's
+       read-out follows its last write-back, and a seed is written only after
+       the previous track of its number was read out, so no two requesters
+       ever use one track number out of order.
+   * - track number
+     - seed, clusters, read-out
+     - Entries of one track issue in stream order. A seed waits at the head of
+       its FIFO until the previous track of its number has been read out,
+       while other tracks go on issuing. Read-out order among tracks is free.
+   * - pending queue RAMs
+     - push from the front end, pop at issue
+     - Entries alternate between the two RAMs. In a cycle where a push and a
+       pop need the same RAM, the pop wins and the push waits in a four-entry
+       write buffer, which the reservations keep from overflowing. An entry
+       can issue only once it is in its RAM.
+   * - configuration registers
+     - front end writes, engine and scheduler reads
+     - Conversion registers (addresses 0 to 4) apply exactly to the packets
+       converted after the write. Registers 5 to 19 are read at issue, so a
+       cluster queued before the write can see either value; one accepted
+       after the write, once the write's own cycle has passed, sees the new
+       value.
+   * - output register
+     - finished tracks
+     - Round-robin among finished tracks; order free.
+
+Throughput
+==========
+
+With six lanes the block sustains one cluster every five cycles when seven or
+more tracks are interleaved, with seeds arriving among the clusters. The
+sustained workload of the testbench measures the figure
+``cycles_per_cluster`` in steady state.

@@ -1,0 +1,4 @@
+Modulo schedule
+===============
+
+To be written with the engine.

@@ -1,0 +1,981 @@
+=============================
+Medora-TRF block specification
+=============================
+
+Medora-TRF refits the tracks of one TPC sector. It receives a 128-bit packet
+stream from the cluster finder, corrects every cluster for space-charge
+distortion with a trilinear lookup in a 2,048-node displacement map, refits
+each track with a fixed-point Kalman filter, and sends each fitted track to the
+track merger as one 256-bit word. The block is flat, runs at 962 MHz in ASAP7,
+and holds about 50,000 cells and 12 SRAM macros. The heavy-ion reconstruction
+processor carries 36 copies, one for each sector.
+
+The ports, handshakes and every place where requests can meet are specified in
+the Medora-TRF interface document. This document gives the function, the number
+formats, the pipeline, the floorplan and the clocking. The bit-exact reference
+model (``model/trf_model.sv``) implements the arithmetic of this document.
+
+Function
+========
+
+The stream carries four packet types. A seed opens a track, a cluster adds a
+measurement to it, a configuration packet writes one register, and a map write
+sets up to three nodes of the displacement map.
+
+The packet unpacker decodes each packet in stream order. Seeds and clusters are
+converted to sector-local coordinates and written into their track's FIFO in
+the pending queue, a seed as two entries and a cluster as one. The refit
+scheduler issues the head of one ready track every II cycles to the Kalman
+engine. For each cluster the engine reads the track's state and covariance from
+the track store, predicts them to the cluster's pad row, takes the measured
+position through the map (lookup A) and the predicted position through the map
+(lookup B), gates the cluster, updates the track and writes it back. A cluster
+with the last flag finishes its track, and the track output unit reads the
+track out to the merger and frees its number.
+
+Tracks are numbered 0 to 63. Entries of one track are processed in stream
+order. Tracks are independent, so the order in which different tracks are
+updated or sent out is free.
+
+Packet formats
+==============
+
+Bits [127:125] of every packet give its type. Fields not listed are ignored.
+
+.. list-table:: Packet types
+   :header-rows: 1
+
+   * - type
+     - packet
+     - entries used
+   * - 0
+     - seed
+     - 2
+   * - 1
+     - cluster
+     - 1
+   * - 2
+     - configuration register write
+     - 0
+   * - 3
+     - map write
+     - 0
+   * - 4 to 7
+     - unknown: dropped and counted
+     - 0
+
+.. list-table:: Seed packet (type 0)
+   :header-rows: 1
+
+   * - bits
+     - field
+     - format
+   * - [124:119]
+     - track number
+     - 6-bit unsigned
+   * - [117:111]
+     - pad row
+     - 7-bit unsigned, 0 to 127
+   * - [110:99]
+     - pad
+     - 12-bit unsigned, LSB 1/16 pad
+   * - [98:85]
+     - time
+     - 14-bit unsigned, LSB 1/16 time bin
+   * - [84:61]
+     - slope s (dy per row)
+     - 24-bit signed, LSB 2^-16 mm per row
+   * - [60:37]
+     - slope t (dz per row)
+     - 24-bit signed, LSB 2^-16 mm per row
+   * - [36:13]
+     - curvature c (d2y per row squared)
+     - 24-bit signed, LSB 2^-24 mm per row squared
+
+.. list-table:: Cluster packet (type 1)
+   :header-rows: 1
+
+   * - bits
+     - field
+     - format
+   * - [124:119]
+     - track number
+     - 6-bit unsigned
+   * - [118]
+     - last flag
+     - 1 on the track's last cluster
+   * - [117:111]
+     - pad row
+     - 7-bit unsigned
+   * - [110:99]
+     - pad
+     - 12-bit unsigned, LSB 1/16 pad
+   * - [98:85]
+     - time
+     - 14-bit unsigned, LSB 1/16 time bin
+   * - [84:69]
+     - charge
+     - 16-bit unsigned ADC counts
+
+.. list-table:: Configuration packet (type 2)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [124:117]
+     - register address
+   * - [23:0]
+     - data; a register of width W takes bits [W-1:0]
+
+.. list-table:: Map write packet (type 3)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [124:123]
+     - node count n, 0 to 3; nodes 0 to n-1 are written
+   * - [122:82]
+     - node 0: index [122:112], dx [111:102], dy [101:92], dz [91:82]
+   * - [81:41]
+     - node 1, same layout
+   * - [40:0]
+     - node 2, same layout
+
+The nodes of one map write are written in the same cycle. Nodes in different
+banks are the intended use. Where two written nodes of one packet fall in the
+same bank, the node with the higher number is written and the other is lost. A
+count of 0 writes nothing.
+
+Configuration registers
+=======================
+
+Every register is cleared by reset. Writes to other addresses are ignored. The
+conversion registers (0 to 4) are read by the packet unpacker and apply to every
+packet converted after the write. The others are read by the engine and the
+scheduler when an entry is issued, so clusters already queued when one of them
+is written can see either value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - width
+     - use
+   * - 0
+     - pad_pitch
+     - 12 unsigned, LSB 2^-8 mm
+     - pad to y
+   * - 1
+     - y0_base
+     - 24 signed, pu
+     - y of pad 0 on row 0
+   * - 2
+     - y0_step
+     - 16 signed, LSB 2^-4 pu per row
+     - change of that origin per row
+   * - 3
+     - v_drift
+     - 16 unsigned, LSB 2^-12 mm per time bin
+     - time to z
+   * - 4
+     - z0
+     - 24 signed, pu
+     - z at time 0
+   * - 5
+     - ymap_min
+     - 24 signed, pu
+     - y of map bin 0
+   * - 6
+     - ymap_scale
+     - 16 unsigned
+     - map y bins per pu, times 2^24
+   * - 7
+     - zmap_min
+     - 24 signed, pu
+     - z of map bin 0
+   * - 8
+     - zmap_scale
+     - 16 unsigned
+     - map z bins per pu, times 2^24
+   * - 9
+     - r_y
+     - 24 signed, LSB 2^-16 mm2
+     - measurement variance in y
+   * - 10
+     - r_z
+     - 24 signed, LSB 2^-16 mm2
+     - measurement variance in z
+   * - 11
+     - gate
+     - 24 signed, LSB 2^-4
+     - chi-square bound of the gate
+   * - 12
+     - q_ms
+     - 24 signed
+     - scattering noise per unit of curvature squared
+   * - 13
+     - q_s0
+     - 24 signed, P_ss units per row
+     - slope noise floor
+   * - 14
+     - q_c
+     - 24 signed, P_cc units per row
+     - curvature noise
+   * - 15 to 19
+     - p0_y, p0_s, p0_c, p0_z, p0_t
+     - 24 signed, covariance units
+     - seed variances
+
+Number formats
+==============
+
+The position unit (pu) is 2^-5 mm. Every value that passes through a lane is a
+24-bit two's-complement integer.
+
+.. list-table:: Track parameters
+   :header-rows: 1
+
+   * - name
+     - meaning
+     - LSB
+   * - y, z
+     - position on the track's current pad row
+     - 2^-5 mm (1 pu)
+   * - s, t
+     - dy and dz per pad row
+     - 2^-16 mm per row
+   * - c
+     - d2y per pad row squared
+     - 2^-24 mm per row squared
+
+The covariance of the y block (y, s, c) and of the z block (z, t) is stored as
+nine elements. Element P_ab has the LSB 2^(F_a + F_b), with F_y = F_z = -8,
+F_s = F_t = -14 and F_c = -18, so P_yy has LSB 2^-16 mm2.
+
+The operators below are used throughout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - operator
+     - definition
+   * - sat24(v)
+     - v clamped to [-2^23, 2^23 - 1]
+   * - rnd(v, n)
+     - (v + 2^(n-1)) >> n for n > 0, arithmetic shift; v for n = 0
+   * - lane(a, b, c, n)
+     - sat24(c + rnd(a * b, n)), a full-width lane product
+   * - lanesub(a, b, c, n)
+     - sat24(c - rnd(a * b, n)), a full-width lane product
+   * - nar(a, k, n)
+     - sat24(rnd(a * k, n)), a narrow product where k is a row distance, its
+       square, or a displacement
+   * - sum
+     - a sum of several terms is formed exactly and saturated once with sat24
+
+Coordinate conversion
+=====================
+
+The packet unpacker converts the pad and time of seeds and clusters with the
+conversion registers. Shifts are arithmetic and round toward minus infinity.
+
+::
+
+   y = sat18( ((pad * pad_pitch) >> 7) + y0_base + ((row * y0_step) >> 4) )
+   z = sat18( ((time * v_drift) >> 11) + z0 )
+
+sat18 clamps to [-2^17, 2^17 - 1]. The engine sign-extends y and z to 24 bits.
+
+Pending queue entries
+=====================
+
+.. list-table:: Cluster entry
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [63]
+     - 0 (cluster)
+   * - [62]
+     - last flag
+   * - [61:56]
+     - track number
+   * - [55:49]
+     - pad row
+   * - [48:31]
+     - y, 18-bit signed pu
+   * - [30:13]
+     - z, 18-bit signed pu
+   * - [12:0]
+     - charge[15:3]
+
+.. list-table:: Seed entries
+   :header-rows: 1
+
+   * - entry
+     - bits
+     - field
+   * - first
+     - [63], [62]
+     - 1, 0
+   * - first
+     - [61:56], [55:49]
+     - track number, pad row
+   * - first
+     - [48:31], [30:13]
+     - y, z as for a cluster
+   * - first
+     - [12:0]
+     - s[12:0]
+   * - second
+     - [63], [62]
+     - 1, 1
+   * - second
+     - [61:51]
+     - s[23:13]
+   * - second
+     - [50:27]
+     - t
+   * - second
+     - [26:3]
+     - c
+
+Displacement map
+================
+
+The map holds 2,048 nodes, 16 row bins by 16 y bins by 8 z bins. Node index
+n = {r[3:0], y[3:0], z[2:0]}. The node lies in bank {r[0], y[0], z[0]} at
+address {r[3:1], y[3:1], z[2:1]}, so the eight corners of any cell lie in eight
+different banks. Each bank is one 256x32 SRAM. A word holds dx in [9:0], dy in
+[19:10] and dz in [29:20], each 10-bit signed. dy and dz have the LSB 1 pu. dx
+is the radial displacement in pad rows, with the LSB 2^-10 row. Bits [31:30] are
+written as 0. The map is defined on undistorted positions: a cluster produced at
+the true position p is measured at p + d(p).
+
+Map coordinates
+---------------
+
+A position (row, y, z) has the map coordinates
+
+::
+
+   u_r = min(row * 32, 3839)
+   u_y = clamp(((y - ymap_min) * ymap_scale) >> 16, 0, 3839)
+   u_z = clamp(((z - zmap_min) * zmap_scale) >> 16, 0, 1791)
+
+with y, z and the minima as 24-bit signed values, and an arithmetic shift. The
+cell is u >> 8 and the fraction is u & 255 on each axis, so the cell is at most
+14 in r and y and 6 in z.
+
+Interpolation
+-------------
+
+For each of the three components, the corner values are widened to 14 bits as
+v = d * 16, and seven interpolations are made:
+
+::
+
+   lerp(a, b, f) = a + (((b - a) * f + 128) >> 8)
+   four along z: V(i,j) = lerp(v(i,j,0), v(i,j,1), f_z)
+   two along y:  W(i)   = lerp(V(i,0), V(i,1), f_y)
+   one along r:  X      = lerp(W(0), W(1), f_r)
+   result:       D      = (X + 8) >> 4
+
+v(i,j,k) is the corner at cell + (i, j, k) in (r, y, z). Every lerp stays within
+its two inputs, so no saturation is needed. D has the same format as the stored
+component.
+
+Correction
+----------
+
+A measured cluster (y_m, z_m) is corrected with a displacement D = (Dx, Dy, Dz)
+and the predicted slopes s' and t':
+
+::
+
+   corr_y = sat24(y_m - Dy + nar(s', Dx, 21))
+   corr_z = sat24(z_m - Dz + nar(t', Dx, 21))
+
+The last term moves the cluster back along the track from its displaced radius
+to the pad row.
+
+Refit update
+============
+
+A cluster on row r1 updates a track stored at row r0. Let d = r1 - r0 (signed,
+-127 to 127), d2 = d * d and a = |d|.
+
+Prediction
+----------
+
+State, with narrow products by d and d2:
+
+::
+
+   y' = sat24(y + nar(s, d, 11) + nar(c, d2, 20))
+   s' = sat24(s + nar(c, d, 8))
+   c' = c
+   z' = sat24(z + nar(t, d, 11))
+   t' = t
+
+Covariance, first F P and then (F P) F^T, with the conversion shifts 6 (s to y),
+11 (c to y, including the factor 1/2 of d2) and 4 (c to s):
+
+::
+
+   A_yy = sat24(P_yy + nar(P_ys, d, 6) + nar(P_yc, d2, 11))
+   A_ys = sat24(P_ys + nar(P_ss, d, 6) + nar(P_sc, d2, 11))
+   A_yc = sat24(P_yc + nar(P_sc, d, 6) + nar(P_cc, d2, 11))
+   A_ss = sat24(P_ss + nar(P_sc, d, 4))
+   A_sc = sat24(P_sc + nar(P_cc, d, 4))
+   P'_yy = sat24(A_yy + nar(A_ys, d, 6) + nar(A_yc, d2, 11))
+   P'_ys = sat24(A_ys + nar(A_yc, d, 4))
+   P'_yc = A_yc
+   P'_ss = sat24(A_ss + nar(A_sc, d, 4))
+   P'_sc = A_sc
+   P'_cc = P_cc
+   A_zz  = sat24(P_zz + nar(P_zt, d, 6))
+   A_zt  = sat24(P_zt + nar(P_tt, d, 6))
+   P'_zz = sat24(A_zz + nar(A_zt, d, 6))
+   P'_zt = A_zt
+   P'_tt = P_tt
+
+Process noise, with two lane products:
+
+::
+
+   m  = lane(c', c', 0, 22)
+   q  = lane(m, q_ms, 0, 6)
+   w  = sat24(q + q_s0)
+   P''_ss = sat24(P'_ss + nar(w, a, 0))
+   P''_tt = sat24(P'_tt + nar(w, a, 0))
+   P''_cc = sat24(P'_cc + nar(q_c, a, 0))
+
+Every other element of P'' equals that of P'.
+
+Gate and measurement
+--------------------
+
+Lookup A takes the measured position (r1, y_m, z_m) through the map and gives
+D_A. Lookup B takes the predicted position (r1, y', z') and gives D_B.
+
+::
+
+   S_y = sat24(P''_yy + r_y)          S_z = sat24(P''_zz + r_z)
+   yA  = corr_y with D_A              zA  = corr_z with D_A
+   ray = sat24(yA - y')               raz = sat24(zA - z')
+   gy  = lane(ray, ray, 0, 0)         gz  = lane(raz, raz, 0, 0)
+   hy  = lane(gate, S_y, 0, 10)       hz  = lane(gate, S_z, 0, 10)
+   outlier = (gy > hy) or (gz > hz)
+
+The first cluster after a seed has no prediction to trust: it is never an
+outlier, and its measurement is (yA, zA). Every other cluster is measured as
+(corr_y, corr_z) with D_B.
+
+::
+
+   ry = sat24(ym - y')                rz = sat24(zm - z')
+
+Reciprocal
+----------
+
+iy = recip(S_y) and iz = recip(S_z), with the LSB 2^-14 mm^-2. For S <= 0 the
+result is 2^23 - 1. Otherwise:
+
+::
+
+   k  = position of the most significant 1 of S (0 to 22)
+   m  = S << (22 - k)                     (bit 22 set)
+   y0 = T[m[21:15]], T[i] = floor(2^24 / (257 + 2i))
+   p  = m * y0
+   e  = (2^39 - p) >> 20
+   r  = (y0 * e + 2^9) >> 10
+   v  = r << (6 - k)                      for k < 6
+   v  = r                                 for k = 6
+   v  = (r + 2^(k - 7)) >> (k - 6)        for k > 6
+   recip(S) = min(v, 2^23 - 1)
+
+Gains, update and chi-square
+----------------------------
+
+::
+
+   Ky = lane(P''_yy, iy, 0, 8)        Kz = lane(P''_zz, iz, 0, 8)
+   Ks = lane(P''_ys, iy, 0, 14)       Kt = lane(P''_zt, iz, 0, 14)
+   Kc = lane(P''_yc, iy, 0, 14)
+
+   y+ = lane(Ky, ry, y', 22)          z+ = lane(Kz, rz, z', 22)
+   s+ = lane(Ks, ry, s', 11)          t+ = lane(Kt, rz, t', 11)
+   c+ = lane(Kc, ry, c', 7)
+
+   P+_yy = lanesub(Ky, P''_yy, P''_yy, 22)
+   P+_ys = lanesub(Ky, P''_ys, P''_ys, 22)
+   P+_yc = lanesub(Ky, P''_yc, P''_yc, 22)
+   P+_ss = lanesub(Ks, P''_ys, P''_ss, 16)
+   P+_sc = lanesub(Ks, P''_yc, P''_sc, 16)
+   P+_cc = lanesub(Kc, P''_yc, P''_cc, 16)
+   P+_zz = lanesub(Kz, P''_zz, P''_zz, 22)
+   P+_zt = lanesub(Kz, P''_zt, P''_zt, 22)
+   P+_tt = lanesub(Kt, P''_zt, P''_tt, 16)
+
+   uy = lane(ry, ry, 0, 0)            uz = lane(rz, rz, 0, 0)
+   cy = lane(uy, iy, 0, 16)           cz = lane(uz, iz, 0, 16)
+
+chi-square has the LSB 2^-8.
+
+Write-back
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - outlier
+     - otherwise
+   * - state
+     - y', s', c', z', t'
+     - y+, s+, c+, z+, t+
+   * - covariance
+     - P''
+     - P+
+   * - row
+     - r1
+     - r1
+   * - clusters used
+     - unchanged
+     - plus 1, saturating at 255
+   * - outliers
+     - plus 1, saturating at 255
+     - unchanged
+   * - chi-square sum
+     - unchanged
+     - plus cy + cz, saturating at 2^24 - 1
+   * - charge sum
+     - unchanged
+     - plus the entry's charge, saturating at 2^20 - 1
+   * - first
+     - 0
+     - 0
+   * - complete
+     - the cluster's last flag
+     - the cluster's last flag
+
+A seed writes y and z from its conversion (sign-extended), s, t and c from the
+packet, its row, the diagonal covariance (p0_y, p0_s, p0_c, p0_z, p0_t) with
+zero off-diagonal elements, first = 1, complete = 0 and zero counts.
+
+Lane operations
+===============
+
+One update issues 29 full-width products to the lanes, so II = ceil(30 / LANES)
+leaves one spare slot at six lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - products
+     - count
+   * - process noise
+     - m, q
+     - 2
+   * - gate
+     - gy, gz, hy, hz
+     - 4
+   * - gains
+     - Ky, Ks, Kc, Kz, Kt
+     - 5
+   * - state update
+     - y+, s+, c+, z+, t+
+     - 5
+   * - covariance update
+     - the nine P+ elements
+     - 9
+   * - chi-square
+     - uy, cy, uz, cz
+     - 4
+   * - total
+     -
+     - 29
+
+The narrow products run on row-distance scalers beside the lanes: four in the
+state prediction (by d and d2), fifteen in the covariance prediction, three in
+the process noise (by a), and four in the two corrections (by Dx). A narrow
+operand is at most 14 bits wide (d2), against 24 for a lane.
+
+.. include:: schedule.rst
+
+Refit loop
+==========
+
+The loop runs from the cycle in which the scheduler issues a cluster to the
+first cycle in which the track's updated words can be read from the track
+store. Its bound is 40 cycles. The plan's budget is below; the engine's own
+cycle count for each LANES is in the section Modulo schedule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - issue, queue and track-store read
+     - 2
+   * - prediction to the cluster's row, with the map coordinates of the
+       predicted position
+     - 5
+   * - lookup B: hop to map fetch, grant, bank read, gather
+     - 4
+   * - interpolation
+     - 5
+   * - hop back, measurement, residuals
+     - 2
+   * - reciprocals
+     - 5
+   * - gains
+     - 3
+   * - state and covariance update
+     - 3
+   * - merge and write
+     - 2
+   * - total
+     - 31
+
+S does not depend on the measurement, so the reciprocals and gains can run in
+the shadow of lookup B, and lookup A runs in the shadow of the prediction.
+
+Scheduling
+==========
+
+Each track has a FIFO of eight entries in the pending queue. An issue slot
+comes every II cycles. At a slot the scheduler issues, round-robin from the
+track after the one last issued, the head of a track whose head is a cluster
+entry, whose previous update has been written back, and whose seed has been
+written. A slot with no such track is lost.
+
+Seeds take no issue slot, because they use no lane and no map lookup. When a
+track's head is a seed with both entries present, the scheduler waits until the
+previous track of that number has been read out, then pops both entries and
+writes the seed into the track store in a free track-store cycle. One seed is
+handled at a time.
+
+Throughput
+----------
+
+A track can issue again at the first slot after its update is written back, so
+each track issues at most once every P = II * ceil((L + 1) / II) cycles, where
+L is the loop length. With n ready tracks interleaved the block takes
+max(II, P / n) cycles per cluster. At six lanes, II = 5 and P is at most 40,
+so seven or more interleaved tracks sustain one cluster every five cycles
+(192 M clusters per second at 962 MHz), and one track alone gets one cluster
+every P cycles. Four lanes give one cluster every eight cycles, and eight lanes
+one every four.
+
+Track store and output
+======================
+
+The track store holds two 64x256 macros, the state word and the covariance
+word of each track number.
+
+.. list-table:: State word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [23:0], [47:24], [71:48]
+     - y, s, c
+   * - [95:72], [119:96]
+     - z, t
+   * - [126:120]
+     - row
+   * - [128]
+     - first
+   * - [129]
+     - complete
+   * - [137:130]
+     - clusters used
+   * - [145:138]
+     - outliers
+   * - [169:146]
+     - chi-square sum
+   * - [189:170]
+     - charge sum
+   * - other
+     - 0
+
+.. list-table:: Covariance word
+   :header-rows: 1
+
+   * - bits
+     - element
+   * - [23:0], [47:24], [71:48]
+     - P_yy, P_ys, P_yc
+   * - [95:72], [119:96], [143:120]
+     - P_ss, P_sc, P_cc
+   * - [167:144], [191:168], [215:192]
+     - P_zz, P_zt, P_tt
+   * - other
+     - 0
+
+The output word is defined in the interface document. A finished track is read
+out in a free track-store cycle and its number is freed when the merger accepts
+the word.
+
+Errors
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - behaviour
+   * - cluster for a track number with no open track
+     - dropped at the front end and counted in the dropped-cluster count
+   * - seed for an open track
+     - accepted. When it reaches the head of the FIFO, the previous track of
+       that number is closed and sent out with complete = 0, then the seed is
+       applied
+   * - unknown packet type
+     - dropped and counted in the unknown-packet count
+   * - map write with two nodes in one bank
+     - the higher node is written
+
+A track is open at the front end from the acceptance of its seed to the
+acceptance of its cluster with the last flag. Both counts saturate, and are
+cleared only by reset.
+
+Reset
+=====
+
+``rst_n`` is asynchronous and active low. The reset synchronizer samples it with
+two flip-flops on ``clk``, so both assertion and release are synchronous, and
+its output alone resets the functional registers (synchronously) and gates
+``cluster_ready`` and ``track_valid``. All reset paths are timed ``clk`` paths.
+The assertion is synchronized as well as the release, because an asynchronous
+assertion reaching the map banks' address and write-enable registers at
+different times around one edge could write a wrong node.
+
+The reset takes effect two or three ``clk`` edges after ``rst_n`` falls. A beat
+accepted in that time is discarded with everything else in flight. ``rst_n``
+must stay low for at least 4 ``clk`` cycles: one cycle for a late sample, two
+for the synchronizer, and one edge with the synchronized reset asserted. The
+ports accept and offer nothing while the synchronized reset is asserted, and
+``cluster_ready`` rises at the earliest in the second cycle after it is
+released.
+
+A reset clears the track tables, the queue pointers, the counts, the
+configuration registers and every valid bit. The map, queue and track-store
+macros keep their contents. After a reset the configuration registers must be
+written again. The map need not be, except after power-up. A cluster for a
+track seeded before the reset is dropped and counted.
+
+A map update applies to a known set of clusters only when no cluster is queued
+or in the engine. The user sees that point when every seeded track has had its
+last cluster and its word has been received on the track port.
+
+Clocking and test
+=================
+
+``clk`` runs every register and macro. In test mode the ``clock_mux`` at the
+root selects ``scan_clk`` (100 MHz, asynchronous to ``clk``), so each mode has
+exactly one live clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - test_mode
+     - scan_en
+     - clock
+   * - func
+     - 0
+     - 0
+     - clk, 1039 ps
+   * - shift
+     - 1
+     - 1
+     - scan_clk, 10 ns
+
+Clock gates are ICG cells behind the ``clock_gate`` wrapper, with their test
+enable on ``scan_en``. They gate pipeline stages by their valid bit,
+configuration registers by their write and the output register by its load.
+Full scan is inserted after the floorplan: every flip-flop except the two of
+the reset synchronizer lies in one of 16 chains, stitched by placement and
+ending at the west edge. ASAP7's scan flip-flop has only an inverted output, so
+chains invert.
+
+Units
+=====
+
+Every unit is one module in one file. Inside the block, ``rst_n`` of a unit is
+the synchronized reset (active low, synchronous), and ``scan_en`` goes to the
+test enable of every clock gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - job
+   * - front end
+     - ``packet_unpacker``
+     - input register, decode, configuration registers, conversion, track
+       open table, counts, queue reservation, map-write hand-over
+   * - pending queue
+     - ``pending_queue``
+     - 64 FIFOs of 8 entries on two ``sram_256x64``, write buffer
+   * - scheduler
+     - ``refit_scheduler``
+     - issue slots, round-robin, track table, seed writes, read-out requests
+   * - Kalman engine
+     - ``kalman_engine``
+     - slot registers, modulo schedule, narrow scalers, operand routing,
+       write-back
+   * - lanes
+     - ``multiply_lane`` x LANES
+     - lane(a, b, c, n) and lanesub in three stages
+   * - reciprocal
+     - ``reciprocal_unit`` x 2
+     - recip(S) in five stages
+   * - map fetch
+     - ``map_fetch``
+     - hop register, bank addresses, three-way grant, map writes, gather
+   * - map banks
+     - ``sram_256x32`` x 8
+     - one node parity each
+   * - interpolator
+     - ``trilinear_interpolator``
+     - 21 lerps, one lookup a cycle, five stages
+   * - track store
+     - ``track_store``
+     - two ``sram_64x256``, engine slots, seed writes and read-out in free
+       cycles
+   * - output
+     - ``track_output``
+     - read-out of finished tracks, output register
+   * - wrappers
+     - ``clock_gate``, ``clock_mux``, ``reset_sync``, ``sram_256x32``,
+       ``sram_256x64``, ``sram_64x256``
+     - kit cells and macros
+
+Unit boundaries
+---------------
+
+All signals are registered at their source unless stated. A transfer with valid
+and ready takes place on the rising edge at which both are 1.
+
+.. list-table:: Configuration bus
+   :header-rows: 1
+
+   * - signal
+     - from, to
+     - meaning
+   * - ``cfg[479:0]``
+     - front end to engine, scheduler
+     - register i at ``cfg[24*i +: 24]``, zero- or sign-extended to 24 bits
+       by its format
+
+.. list-table:: Map write
+   :header-rows: 1
+
+   * - signal
+     - from, to
+     - meaning
+   * - ``map_write_valid``, ``map_write_ready``
+     - front end to map fetch
+     - handshake; map fetch holds one write until a cycle with no lookup
+   * - ``map_write_packet[124:0]``
+     - front end to map fetch
+     - bits [124:0] of the map-write packet
+
+.. list-table:: Issue and completion
+   :header-rows: 1
+
+   * - signal
+     - from, to
+     - meaning
+   * - ``issue_valid``
+     - scheduler to engine
+     - one cycle; only in cycles whose distance from the previous issue is a
+       multiple of II
+   * - ``issue_track[5:0]``, ``issue_entry[63:0]``
+     - scheduler to engine
+     - the track and its cluster entry, with ``issue_valid``
+   * - ``done_valid``, ``done_track[5:0]``, ``done_complete``
+     - engine to scheduler
+     - one cycle, in the cycle after the write-back was presented to the track
+       store; a read presented from this cycle on sees it.
+       ``done_complete`` is the cluster's last flag
+
+.. list-table:: Lookups
+   :header-rows: 1
+
+   * - signal
+     - from, to
+     - meaning
+   * - ``lookup_valid``, ``lookup_u_r[11:0]``, ``lookup_u_y[11:0]``,
+       ``lookup_u_z[10:0]``
+     - engine to map fetch
+     - map coordinates; at most one lookup a cycle, by the engine's fixed
+       slots
+   * - ``displacement_valid``, ``displacement[29:0]``
+     - interpolator to engine
+     - D in the map-word layout (dx [9:0], dy [19:10], dz [29:20]), exactly 9
+       cycles after the lookup's cycle
+
+.. list-table:: Track store ports
+   :header-rows: 1
+
+   * - signal
+     - from, to
+     - meaning
+   * - ``engine_read_valid``, ``engine_read_track[5:0]``
+     - engine to track store
+     - read both words; ``engine_state[255:0]`` and ``engine_cov[255:0]``
+       are valid exactly 2 cycles later
+   * - ``engine_write_valid``, ``engine_write_track[5:0]``,
+       ``engine_write_state[255:0]``, ``engine_write_cov[255:0]``
+     - engine to track store
+     - write both words; never in the same cycle as an engine read
+   * - ``seed_write_valid``, ``seed_write_ready``, ``seed_write_track[5:0]``,
+       ``seed_write_state[255:0]``, ``seed_write_cov[255:0]``
+     - scheduler to track store
+     - handshake; taken in a cycle with no engine access; a read presented
+       after the transfer's cycle sees it
+   * - ``readout_valid``, ``readout_ready``, ``readout_track[5:0]``
+     - output to track store
+     - handshake; taken in a cycle with no engine access or seed write
+   * - ``readout_data_valid``, ``readout_state[255:0]``, ``readout_cov[255:0]``
+     - track store to output
+     - one cycle, exactly 2 cycles after the transfer
+
+The track store gives the engine priority; the seed write comes next, then the
+read-out. ``seed_write_ready`` and ``readout_ready`` may depend on the engine's
+valid signals in the same cycle.
+
+.. list-table:: Wrappers
+   :header-rows: 1
+
+   * - module
+     - ports
+     - behaviour
+   * - ``clock_gate``
+     - clk, enable, test_enable, gated_clk
+     - ICG: gated_clk pulses when enable or test_enable was 1 while clk was low
+   * - ``clock_mux``
+     - func_clk, test_clk, select_test, clk_out
+     - static select
+   * - ``reset_sync``
+     - clk, rst_in_n, rst_out_n
+     - two flip-flops; rst_out_n follows rst_in_n after two edges
+   * - ``sram_256x32``, ``sram_256x64``, ``sram_64x256``
+     - clk, chip_enable, write_enable, address, write_data, read_data
+     - one read-write port; read_data is valid only in the cycle after an
+       access with chip_enable, and is unknown after a cycle without one; a
+       write returns the old word
+
+Floorplan, power grid and bump map
+==================================
+
+The floorplan, the power grid and their derivation are in the section
+Implementation of the Medora-TRF integration notes.
