@@ -1,0 +1,175 @@
+=============
+Design review
+=============
+
+The plan was reviewed twice by reviewers who had no part in it and were given
+only the requirements and the plan. Each finding below gives the failing case
+they showed, its severity, the fix now in the specification and the test or run
+that covers it. Bench runs are named by their plusargs (``test=NAME``).
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - With one cluster a cycle arriving, about twelve clusters are accepted
+       before a registered ``cluster_ready`` falls, and find no queue entry.
+     - serious
+     - Each packet reserves its entries when it is accepted, and
+       ``cluster_ready`` falls while the held packet has no room.
+     - ``test=queue_full``: no cluster lost or duplicated
+   * - 2
+     - A push and a pop need the same single-port queue RAM in one cycle.
+     - serious
+     - The pop wins and the push waits in a four-entry write buffer that the
+       reservations keep from overflowing.
+     - ``test=queue_full`` and ``test=random``; RTL assertion on the write
+       buffer in ``pending_queue``
+   * - 3
+     - The gate compared a corrected cluster with a prediction taken into
+       measured coordinates, giving a false residual of 20 mm in a distorted
+       region.
+     - serious
+     - The queue holds the measured cluster. Lookup A corrects it at its
+       measured position for the gate, and lookup B gives the displacement at
+       the predicted position for the measurement.
+     - every bench run is bit-exact against the model on a map with large
+       displacements, outlier count included
+   * - 4
+     - A cluster on row 43 after row 41 was updated against a prediction for
+       row 42, a 2 mm error at slope 0.2.
+     - serious
+     - Each update predicts from the stored row to the cluster's own row.
+     - ``test=missed_rows``, bit-exact
+   * - 5
+     - In-order issue gave one cluster per 30 cycles for one track, and a seed
+       waiting for read-out stopped every track.
+     - serious
+     - 64 per-track FIFOs of eight entries, round-robin issue among ready
+       tracks, and a seed blocks only its own track.
+     - ``test=workload`` (figure ``cycles_per_cluster``); ``test=queue_full``
+       shows other tracks issuing while one seed waits
+   * - 6
+     - A registered ``cluster_ready`` stays high for up to three edges after
+       reset arrives, so transfers complete into logic about to be reset.
+     - serious
+     - Superseded by finding R1 of the second review. The ports are gated by
+       the synchronized reset, and a beat accepted before it takes effect is
+       discarded with the rest of the traffic, as the interface document
+       states.
+     - ``test=reset``
+   * - 7
+     - Functional outputs in ``shift``, scan outputs in ``func`` and ``rst_n``
+       in both modes were unconstrained.
+     - serious
+     - Every port is constrained in both modes, and ``rst_n`` is bounded by a
+       maximum delay with its hold check removed.
+     - early sign-off in both modes in CI
+   * - 8
+     - A seed overtook the last cluster of the previous track of its number
+       and deadlocked the queue. A map write one beat after a cluster reached
+       the grant first.
+     - serious
+     - Seeds and clusters enter their track's FIFO from one in-order front
+       end. Map writes against queued clusters are order-free, and
+       configuration writes apply to clusters converted after them.
+     - ``test=seed_after_last``; the interface document's map-write rule
+   * - 9
+     - After a reset, or when the cluster finder never sends a last cluster,
+       the track table and track store disagree or a seed waits forever.
+     - serious
+     - Clusters for tracks that are not open are dropped and counted. A seed
+       for an open track closes it, and it is sent out with complete = 0.
+     - ``test=reset``, ``test=seed_live``, ``test=errors``
+   * - 10
+     - A general update needs 38 products, so six lanes give II = 7.
+     - serious
+     - Products by the row distance run on narrow scalers. The lanes carry 29
+       full-width products, listed in the specification.
+     - the lane-conflict assertion in ``kalman_engine``; ``test=workload``
+   * - 11
+     - The engine zone held two thirds of the cells at 62% of its free area
+       before scan and repair.
+     - serious
+     - Zones reset from the unit areas, none above 65% before scan and repair.
+     - the floorplan check in CI (zone densities after placement)
+   * - 12
+     - With one bump row, IR drop depends on the bump phase: 1.4% at one
+       phase and 4.0% 2 um away, against 2.4%.
+     - serious
+     - Superseded by finding R2 of the second review.
+     - see R2
+   * - 13
+     - The loop undercounted the prediction and the map bin of the predicted
+       position.
+     - minor
+     - The loop table holds 31 cycles, and at least seven tracks interleave.
+     - RTL assertion on every update's loop length (40 cycles) in
+       ``kalman_engine``
+   * - 14
+     - A map write used the grant but wrote one bank, so banks were not busy
+       every cycle in the power virus.
+     - minor
+     - A map write writes up to three nodes in different banks at once.
+     - ``test=workload``; ``test=errors`` for two nodes in one bank
+   * - 15
+     - Configuration writes applied at decode reached the engine before
+       clusters already in the pipeline.
+     - minor
+     - A conversion register applies to clusters converted after the write.
+       Registers read at issue are order-free for clusters already queued.
+     - ``test=config_after_cluster``
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - An asynchronous reset assertion reaches the bank address and
+       write-enable registers at different times around one edge, so a map
+       write can capture the enable but not the address and write a wrong
+       node. The same edge reaches the port gates at any point in the cycle.
+     - serious
+     - The reset synchronizer samples both assertion and release, and only
+       its last flip-flop drives the functional resets and the port gates, as
+       timed ``clk`` paths. The minimum reset length is four cycles.
+     - ``test=reset``; the sign-off crossing check on ``rst_n``
+   * - R2
+     - The drop is met only at one bump phase, which the package, not the
+       block, decides. The same layout is used 36 times.
+     - serious
+     - The M8 and M9 grid is sized for the worst phase of each rail, and IR is
+       run at the worst phases, not at one chosen map.
+     - the IR estimate at placement and the sign-off ir check
+   * - R3
+     - Seeds took cluster issue slots, so 151 issues for a track of 150
+       clusters give 5.03 cycles per cluster against 5.0.
+     - serious
+     - Seeds are written in free track-store cycles and take no issue slot.
+     - ``test=workload`` with continuous seeding
+   * - R4
+     - An empty queue does not make a map update safe, because clusters are
+       still in the engine.
+     - serious
+     - The safe point is queue and engine both empty, which the user sees when
+       every seeded track has had its last cluster and its word has been
+       received.
+     - the specification's Reset section and the interface document's
+       map-bank rule; the bench writes maps that change results only at that
+       point
