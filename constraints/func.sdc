@@ -1,0 +1,60 @@
+# clk
+create_clock -name clk -period 1039 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# functional mode holds test_mode low so that the clock mux passes clk alone
+set_case_analysis 0 [get_ports test_mode]
+# scan shift is off in functional mode
+set_case_analysis 0 [get_ports scan_en]
+
+# ports
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+set_load 10 [all_inputs]
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# the SRAMs have a typical view only
+set sram_cells [get_lib_cells {*/fakeram7_256x32 */fakeram_256x64 */fakeram7_64x256}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+
+# port budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# cluster stream, north edge
+set cluster_inputs [get_ports {cluster_valid cluster_data[*]}]
+set_input_delay {*}$outside -max 470 $cluster_inputs
+set_input_delay {*}$outside -min 0 $cluster_inputs
+set_output_delay {*}$outside -max 470 [get_ports cluster_ready]
+set_output_delay {*}$outside -min 0 [get_ports cluster_ready]
+
+# track stream, south edge
+set track_outputs [get_ports {track_valid track_data[*]}]
+set_output_delay {*}$outside -max 420 $track_outputs
+set_output_delay {*}$outside -min 0 $track_outputs
+set_input_delay {*}$outside -max 420 [get_ports track_ready]
+set_input_delay {*}$outside -min 0 [get_ports track_ready]
+
+# scan data, west edge
+# scan_in and scan_out carry no functional data, but they are wired in this mode too, so
+# they keep the cluster stream's budget against clk.
+set_input_delay {*}$outside -max 470 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 470 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# clock, reset and test controls, west edge
+# scan_clk is idle in this mode and stops at the clock mux; its delay only keeps the port constrained
+set_input_delay {*}$outside 0 [get_ports scan_clk]
+set_input_delay {*}$outside 0 [get_ports rst_n]
+
+# rst_n is asynchronous and enters through the two-flop reset synchronizer, so only its
+# wire to the first stage is bounded and hold does not apply
+set_max_delay 500 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
