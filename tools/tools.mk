@@ -1,0 +1,16 @@
+SYNTH_TOOL ?= gatesyn
+PNR_TOOL ?= laypnr
+EQUIV_TOOL ?= eqcheck
+
+# synthesis: the script reads its settings from the environment
+SYNTH = $(SYNTH_TOOL) tools/synth.tcl
+
+# one layout stage: an OpenROAD-style Tcl script, run to its end
+PNR = $(PNR_TOOL) -exit
+
+# reference for the equivalence proof: the RTL as word-level cells, scan outputs removed
+EQUIV_REF = $(SYNTH_TOOL) ref --top $(TOP) -G LANES=$(LANES) --remove-port scan_out
+EQUIV = $(EQUIV_TOOL) --config
+EQUIV_JOB = tools/eqcheck_job.yaml.in
+
+VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; $(EQUIV_TOOL) --version
