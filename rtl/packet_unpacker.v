@@ -56,6 +56,7 @@ module packet_unpacker (
   reg  [1:0]   slot_valid;
   reg          write_select;
   reg          read_select;
+  reg          data_select;
   reg          ready_register;
   wire         transfer;
   wire         slot0_clk;
@@ -87,7 +88,10 @@ module packet_unpacker (
   end
 
   // decode
-  wire [127:0] head;
+  // the fields that decide acceptance and the data fields are selected by two
+  // copies of the slot pointer, which keeps the data fan-out off the decision
+  wire [124:0] head;
+  wire [10:0]  head_key;
   wire         head_valid;
   wire [2:0]   head_type;
   wire [5:0]   head_track;
@@ -99,12 +103,13 @@ module packet_unpacker (
   wire         is_map_write;
   wire         is_unknown;
 
-  assign head = read_select ? slot1_data : slot0_data;
+  assign head = data_select ? slot1_data[124:0] : slot0_data[124:0];
+  assign head_key = read_select ? slot1_data[127:117] : slot0_data[127:117];
   assign head_valid = slot_valid[read_select];
-  assign head_type = head[127:125];
-  assign head_track = head[124:119];
-  assign head_last = head[118];
-  assign head_address = head[124:117];
+  assign head_type = head_key[10:8];
+  assign head_track = head_key[7:2];
+  assign head_last = head_key[1];
+  assign head_address = head_key[7:0];
 
   assign is_seed = head_valid & (head_type == TYPE_SEED);
   assign is_cluster = head_valid & (head_type == TYPE_CLUSTER);
@@ -155,6 +160,7 @@ module packet_unpacker (
       slot_valid <= 2'b00;
       write_select <= 1'b0;
       read_select <= 1'b0;
+      data_select <= 1'b0;
       ready_register <= 1'b0;
     end else begin
       if (transfer) begin
@@ -164,6 +170,7 @@ module packet_unpacker (
       if (accept) begin
         slot_valid[read_select] <= 1'b0;
         read_select <= ~read_select;
+        data_select <= ~read_select;
       end
       ready_register <= ~(head_valid & ~accept);
     end
