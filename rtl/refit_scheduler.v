@@ -116,7 +116,7 @@ module refit_scheduler #(
   wire [63:0] seed_request;
   wire [63:0] close;
 
-  assign done_mask = {63'd0, done_valid} << done_track;
+  assign done_mask = done_valid ? 64'd1 << done_track : 64'd0;
   assign issue_request = head_cluster & live & ~(busy & ~done_mask);
   assign seed_request = head_seed & ~live;
   assign close = head_seed & live & ~finished_tracks & ~busy;
@@ -295,10 +295,12 @@ module refit_scheduler #(
   wire [63:0] free_mask;
   wire [63:0] complete_mask;
 
-  assign pick_mask = {63'd0, pick} << issue_pick[5:0];
-  assign seed_mask = {63'd0, seed_transfer} << seed_write_track;
-  assign free_mask = {63'd0, free_valid} << free_track;
-  assign complete_mask = {63'd0, done_valid & done_complete} << done_track;
+  // decoded behind their valid bits, which keeps the unreset track registers
+  // from reaching the table
+  assign pick_mask = pick ? 64'd1 << issue_pick[5:0] : 64'd0;
+  assign seed_mask = seed_transfer ? 64'd1 << seed_write_track : 64'd0;
+  assign free_mask = free_valid ? 64'd1 << free_track : 64'd0;
+  assign complete_mask = (done_valid & done_complete) ? 64'd1 << done_track : 64'd0;
 
   always @(posedge clk) begin
     if (!rst_n) begin
