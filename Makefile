@@ -1,0 +1,143 @@
+THREADS ?= 4
+DESIGN_JSON ?= design.json
+TOP := medora_trf
+BUILD := build/$(TOP)
+SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+
+include flow/settings.mk
+include tools/tools.mk
+
+SHELL := bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+export THREADS
+
+RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+SS_LIBS = $(shell echo 'source flow/kit.tcl; puts [kit_libs SS]' | tclsh)
+STAMP := flow/stamp.sh
+KIT := flow/kit.tcl flow/settings/common.tcl
+OPEN_STAGE := flow/open_stage.tcl $(KIT) $(FLOW_SDC)
+
+# a stage runs its script from the repository root, logs to its folder and reports its time
+define run_stage
+	@mkdir -p $(@D)
+	@start=$$(date +%s); \
+	STAGE_DIR=$(@D) $(2) $(PNR) flow/$(1).tcl > $(@D)/$(1).log 2>&1 || { tail -n 40 $(@D)/$(1).log; exit 1; }; \
+	echo "$(1): $$(( $$(date +%s) - start )) s"
+endef
+
+.PHONY: synth floorplan pdn scan_swap place_global scan_stitch place_detail ci-flow flow-checks \
+	check-floorplan check-floorplan-fails early eqcheck outline versions clean FORCE
+
+synth: $(SYNTH_NETLIST)
+floorplan: $(BUILD)/floorplan/floorplan.odb
+pdn: $(BUILD)/pdn/pdn.odb
+scan_swap: $(BUILD)/scan_swap/scan_swap.odb
+place_global: $(BUILD)/place_global/place_global.odb
+scan_stitch: $(BUILD)/scan_stitch/scan_stitch.odb
+place_detail: $(BUILD)/place_detail/place_detail.odb
+
+# each stage is redone when the hash of its inputs changes, whatever their dates
+$(BUILD)/synth/inputs.sha: FORCE
+	@test -f $(DESIGN_JSON) || { echo "$(DESIGN_JSON) not found"; exit 1; }
+	@{ echo "top $(TOP) lanes $(LANES)"; sha256sum $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl $(KIT) $(SYNTH_SDC); } | $(STAMP) $@
+
+$(SYNTH_NETLIST): $(BUILD)/synth/inputs.sha
+	@rm -rf $(@D)/stages $(@D)/hints
+	@start=$$(date +%s); \
+	SYNTH_DIR=$(@D) TOP=$(TOP) LANES=$(LANES) SYNTH_SDC=$(SYNTH_SDC) RTL_FILES="$(RTL_FILES)" \
+	  $(SYNTH) > $(@D)/synth.log 2>&1 || { tail -n 40 $(@D)/synth.log; exit 1; }; \
+	echo "synth: $$(( $$(date +%s) - start )) s"
+
+$(BUILD)/floorplan/inputs.sha: $(SYNTH_NETLIST) FORCE
+	@sha256sum $< flow/floorplan.tcl $(KIT) flow/settings/floorplan.tcl flow/settings/scan.tcl | $(STAMP) $@
+
+$(BUILD)/floorplan/floorplan.odb: $(BUILD)/floorplan/inputs.sha
+	$(call run_stage,floorplan,NETLIST=$(SYNTH_NETLIST))
+
+$(BUILD)/pdn/inputs.sha: $(BUILD)/floorplan/floorplan.odb FORCE
+	@sha256sum $< flow/pdn.tcl $(KIT) flow/settings/floorplan.tcl flow/settings/pdn.tcl | $(STAMP) $@
+
+$(BUILD)/pdn/pdn.odb: $(BUILD)/pdn/inputs.sha
+	$(call run_stage,pdn,INPUT_DB=$(BUILD)/floorplan/floorplan.odb)
+
+$(BUILD)/scan_swap/inputs.sha: $(BUILD)/pdn/pdn.odb FORCE
+	@sha256sum $< flow/scan_swap.tcl $(KIT) | $(STAMP) $@
+
+$(BUILD)/scan_swap/scan_swap.odb: $(BUILD)/scan_swap/inputs.sha
+	$(call run_stage,scan_swap,INPUT_DB=$(BUILD)/pdn/pdn.odb)
+
+$(BUILD)/place_global/inputs.sha: $(BUILD)/scan_swap/scan_swap.odb FORCE
+	@sha256sum $< flow/place_global.tcl $(OPEN_STAGE) flow/settings/place.tcl | $(STAMP) $@
+
+$(BUILD)/place_global/place_global.odb: $(BUILD)/place_global/inputs.sha
+	$(call run_stage,place_global,INPUT_DB=$(BUILD)/scan_swap/scan_swap.odb FLOW_SDC=$(FLOW_SDC))
+
+$(BUILD)/scan_stitch/inputs.sha: $(BUILD)/place_global/place_global.odb FORCE
+	@sha256sum $< flow/scan_stitch.tcl $(OPEN_STAGE) flow/settings/scan.tcl | $(STAMP) $@
+
+$(BUILD)/scan_stitch/scan_stitch.odb: $(BUILD)/scan_stitch/inputs.sha
+	$(call run_stage,scan_stitch,INPUT_DB=$(BUILD)/place_global/place_global.odb FLOW_SDC=$(FLOW_SDC))
+
+$(BUILD)/place_detail/inputs.sha: $(BUILD)/scan_stitch/scan_stitch.odb FORCE
+	@sha256sum $< flow/place_detail.tcl $(OPEN_STAGE) flow/settings/repair.tcl | $(STAMP) $@
+
+$(BUILD)/place_detail/place_detail.odb: $(BUILD)/place_detail/inputs.sha
+	$(call run_stage,place_detail,INPUT_DB=$(BUILD)/scan_stitch/scan_stitch.odb FLOW_SDC=$(FLOW_SDC))
+
+# checks on a placed stage: constraints in every mode, macros, supplies, floorplan and scan
+CHECK_DB = $(BUILD)/$(CHECK_STAGE)/$(CHECK_STAGE).odb
+CHECK_DEF = $(BUILD)/$(CHECK_STAGE)/$(CHECK_STAGE).def
+
+ci-flow: flow-checks check-floorplan
+
+# shift mode is left out of the endpoint check: OpenSTA passes no clock through an ICG whose
+# SE is held at 1, so the gated registers read as unconstrained there
+flow-checks: $(CHECK_DB)
+	@mkdir -p $(BUILD)/checks
+	@for mode in func:1 shift:0 flow:1; do \
+	  INPUT_DB=$(CHECK_DB) CHECK_SDC=constraints/$${mode%:*}.sdc CHECK_ENDPOINTS=$${mode#*:} \
+	    $(PNR) flow/checks/flow_checks.tcl > $(BUILD)/checks/$${mode%:*}.log 2>&1 \
+	    || { grep -E '^FAIL|flow checks' $(BUILD)/checks/$${mode%:*}.log; exit 1; }; \
+	  echo "flow checks, $${mode%:*}.sdc: passed"; \
+	done
+
+check-floorplan: $(CHECK_DB)
+	python3 flow/checks/floorplan_check.py $(CHECK_DEF)
+
+# the floorplan check must fail on a copy of the placed DEF with one map bank turned
+check-floorplan-fails: $(CHECK_DB)
+	@mkdir -p $(BUILD)/checks
+	@sed '0,/fakeram7_256x32 + FIXED \(.*\) FN ;/s//fakeram7_256x32 + FIXED \1 N ;/' $(CHECK_DEF) > $(BUILD)/checks/turned_bank.def
+	@if python3 flow/checks/floorplan_check.py $(BUILD)/checks/turned_bank.def > $(BUILD)/checks/turned_bank.log; then \
+	  echo "floorplan check passed a turned map bank"; exit 1; fi
+	@grep -q '^FAIL  map banks .* is N, not FN' $(BUILD)/checks/turned_bank.log
+	@echo "floorplan check: fails on a turned map bank, as it must"
+
+early: $(BUILD)/$(EARLY_STAGE)/$(EARLY_STAGE).odb
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/$(EARLY_STAGE)/$(EARLY_STAGE).def
+
+# equivalence of a stage's netlist with the RTL, with scan held off
+EQ := $(BUILD)/eqcheck
+comma := ,
+EQ_LIBS = $(subst ' ','$(comma) ',$(patsubst %,'%',$(SS_LIBS)))
+eqcheck: $(BUILD)/$(PROOF_STAGE)/$(PROOF_STAGE).odb $(SYNTH_NETLIST)
+	@rm -rf $(EQ) && mkdir -p $(EQ)/in
+	$(EQUIV_REF) $(addprefix --lib ,$(SS_LIBS)) -o $(EQ)/in/ref.v --findings $(EQ)/in/ref.found $(RTL_FILES) > $(EQ)/ref.log 2>&1
+	INPUT_DB=$< NETLIST=$(EQ)/in/netlist.v $(PNR) flow/proof_netlist.tcl > $(EQ)/netlist.log 2>&1
+	cp -r $(BUILD)/synth/stages $(EQ)/in/stages
+	sed -e 's|@TOP@|$(TOP)|g' -e 's|@THREADS@|$(THREADS)|' -e "s|@LIBS@|$(EQ_LIBS)|" $(EQUIV_JOB) > $(EQ)/job.yaml
+	cd $(EQ) && cd "$$(pwd -P)" && $(EQUIV) job.yaml
+
+outline: $(BUILD)/scan_swap/scan_swap.odb
+	INPUT_DB=$< $(PNR) flow/outline.tcl | tail -n 4
+
+versions:
+	@$(VERSIONS)
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

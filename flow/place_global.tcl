@@ -1,0 +1,12 @@
+source flow/open_stage.tcl
+source flow/settings/place.tcl
+
+global_placement -timing_driven -density $place_density
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+
+write_db $out/place_global.odb
+write_def $out/place_global.def
