@@ -50,8 +50,10 @@ set_output_delay {*}$outside -max 470 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # clock, reset and test controls, west edge
-# scan_clk is idle in this mode and stops at the clock mux; its delay only keeps the port constrained
-set_input_delay {*}$outside 0 [get_ports scan_clk]
+# scan_clk is idle in this mode and stops at the clock mux; it takes the budget of the
+# scan data only to keep the port constrained
+set_input_delay {*}$outside -max 470 [get_ports scan_clk]
+set_input_delay {*}$outside -min 0 [get_ports scan_clk]
 set_input_delay {*}$outside 0 [get_ports rst_n]
 
 # rst_n is asynchronous and enters through the two-flop reset synchronizer, so only its

@@ -44,8 +44,10 @@ set_output_delay {*}$outside -max 4000 $stream_outputs
 set_output_delay {*}$outside -min 0 $stream_outputs
 
 # clock and reset, west edge
-# clk is idle in this mode and stops at the clock mux; its delay only keeps the port constrained
-set_input_delay {*}$outside 0 [get_ports clk]
+# clk is idle in this mode and stops at the clock mux; it takes the scan budget only to
+# keep the port constrained
+set_input_delay {*}$outside -max 4000 [get_ports clk]
+set_input_delay {*}$outside -min 0 [get_ports clk]
 set_input_delay {*}$outside 0 [get_ports rst_n]
 
 # rst_n is asynchronous and enters through the two-flop reset synchronizer, so only its
