@@ -35,4 +35,4 @@ write_hints $out_dir/hints
 report_results
 report_cell_usage -flat > $out_dir/cell_usage.txt
 report_estimate > $out_dir/estimate.txt
-write_netlist $out_dir/synth.v
+write_netlist $out_dir/$::env(TOP).v
