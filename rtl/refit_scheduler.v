@@ -146,6 +146,8 @@ module refit_scheduler #(
   reg  [63:0] seed_groups;
   reg         seed_candidate_valid;
   reg  [5:0]  seed_candidate;
+  reg         seed_checked;
+  reg  [5:0]  seed_checked_track;
   reg  [5:0]  last_seeded;
   reg         seed_busy;
   wire        seed_arbitrate_clk;
@@ -162,14 +164,14 @@ module refit_scheduler #(
   always @(posedge seed_arbitrate_clk) begin
     seed_groups <= round_robin_groups(seed_request, last_seeded);
     seed_candidate <= seed_pick[5:0];
+    seed_checked_track <= seed_candidate;
   end
 
   assign seed_pick = round_robin_pick(seed_groups);
 
-  // the candidate was chosen two cycles ago, so it is checked again before
-  // its entries are popped
-  assign seed_launch = ~seed_busy & seed_candidate_valid & seed_request[seed_candidate] &
-                       (phase != PICK_PHASE);
+  // the candidate comes from a vector two cycles old, so it is checked again,
+  // in a cycle of its own, before its entries are popped
+  assign seed_launch = ~seed_busy & seed_checked & (phase != PICK_PHASE);
 
   // pops
   reg reading_issue;
@@ -181,17 +183,19 @@ module refit_scheduler #(
       reading_issue <= 1'b0;
       reading_seed <= 1'b0;
       seed_candidate_valid <= 1'b0;
+      seed_checked <= 1'b0;
     end else begin
       pop_valid <= pick | seed_launch;
       reading_issue <= pop_valid & ~pop_pair;
       reading_seed <= pop_valid & pop_pair;
       seed_candidate_valid <= seed_busy ? 1'b0 : seed_pick[6];
+      seed_checked <= ~seed_busy & seed_candidate_valid & seed_request[seed_candidate];
     end
   end
 
   always @(posedge clk) begin
     if (pick | seed_launch) begin
-      pop_track <= pick ? issue_pick[5:0] : seed_candidate;
+      pop_track <= pick ? issue_pick[5:0] : seed_checked_track;
       pop_pair <= ~pick;
     end
   end
@@ -262,7 +266,7 @@ module refit_scheduler #(
 
   always @(posedge clk) begin
     if (seed_launch)
-      seed_write_track <= seed_candidate;
+      seed_write_track <= seed_checked_track;
   end
 
   always @(posedge clk) begin
@@ -290,25 +294,27 @@ module refit_scheduler #(
                            cfg[407:384], 48'd0, cfg[383:360]};
 
   // table updates
-  wire [63:0] pick_mask;
+  wire [63:0] issue_mask;
   wire [63:0] seed_mask;
   wire [63:0] free_mask;
   wire [63:0] complete_mask;
 
   // decoded behind their valid bits, which keeps the unreset track registers
   // from reaching the table
-  assign pick_mask = pick ? 64'd1 << issue_pick[5:0] : 64'd0;
+  assign issue_mask = (pop_valid & ~pop_pair) ? 64'd1 << pop_track : 64'd0;
   assign seed_mask = seed_transfer ? 64'd1 << seed_write_track : 64'd0;
   assign free_mask = free_valid ? 64'd1 << free_track : 64'd0;
   assign complete_mask = (done_valid & done_complete) ? 64'd1 << done_track : 64'd0;
 
+  // a track turns busy at its pop, a cycle after the pick, which is still
+  // ahead of the next arbitration for any II of three or more
   always @(posedge clk) begin
     if (!rst_n) begin
       busy <= 64'd0;
       live <= 64'd0;
       finished_tracks <= 64'd0;
     end else begin
-      busy <= (busy & ~done_mask) | pick_mask;
+      busy <= (busy & ~done_mask) | issue_mask;
       live <= (live | seed_mask) & ~free_mask;
       finished_tracks <= (finished_tracks | complete_mask | close) & ~free_mask;
     end
