@@ -26,6 +26,8 @@ set icg_cells [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 if {[llength $icg_cells]} {
   set_dont_touch $icg_cells
 }
+puts "clock gates kept: [llength $icg_cells]"
+
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
