@@ -148,10 +148,12 @@ module pending_queue (
 
   assign ram_write[0] = (write0 & ~sequence0[72]) | (write1 & ~sequence1[72]);
   assign ram_write[1] = (write0 & sequence0[72]) | (write1 & sequence1[72]);
-  assign write_address0 = (write0 & ~sequence0[72]) ? sequence0[71:64] : sequence1[71:64];
-  assign write_address1 = (write0 & sequence0[72]) ? sequence0[71:64] : sequence1[71:64];
-  assign write_data0 = (write0 & ~sequence0[72]) ? sequence0[63:0] : sequence1[63:0];
-  assign write_data1 = (write0 & sequence0[72]) ? sequence0[63:0] : sequence1[63:0];
+  // a RAM written this cycle takes the first entry when that one is its own,
+  // so the data select waits for no write decision
+  assign write_address0 = sequence0[72] ? sequence1[71:64] : sequence0[71:64];
+  assign write_address1 = sequence0[72] ? sequence0[71:64] : sequence1[71:64];
+  assign write_data0 = sequence0[72] ? sequence1[63:0] : sequence0[63:0];
+  assign write_data1 = sequence0[72] ? sequence0[63:0] : sequence1[63:0];
 
   sram_256x64 u_ram0 (
     .clk         (clk),
@@ -176,14 +178,35 @@ module pending_queue (
       read_parity <= pop_parity;
   end
 
+  // entries written to a RAM are counted a cycle later, off the write decision
+  reg       counted0_valid;
+  reg       counted1_valid;
+  reg [5:0] counted0_track;
+  reg [5:0] counted1_track;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      counted0_valid <= 1'b0;
+      counted1_valid <= 1'b0;
+    end else begin
+      counted0_valid <= write0;
+      counted1_valid <= write1;
+    end
+  end
+
+  always @(posedge clk) begin
+    counted0_track <= sequence0[71:66];
+    counted1_track <= sequence1[71:66];
+  end
+
   // track table
   genvar t;
   generate
     for (t = 0; t < 64; t = t + 1) begin : g_track
       wire pushed = push_take & (push_track == t);
       wire popped = pop_valid & (pop_track == t);
-      wire stored0 = write0 & (sequence0[71:66] == t);
-      wire stored1 = write1 & (sequence1[71:66] == t);
+      wire stored0 = counted0_valid & (counted0_track == t);
+      wire stored1 = counted1_valid & (counted1_track == t);
 
       always @(posedge clk) begin
         if (!rst_n) begin
