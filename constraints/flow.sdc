@@ -7,6 +7,10 @@ set_clock_uncertainty -hold 8 [get_clocks {clk scan_clk}]
 # the clock mux passes either clk or scan_clk, never both
 set_clock_groups -logically_exclusive -group [get_clocks clk] -group [get_clocks scan_clk]
 
+# the clock mux select is static in each mode and changes only while both clocks are stopped,
+# so the gating check that the timer infers on the mux is dropped
+set_disable_inferred_clock_gating [get_cells u_clock_mux.*]
+
 # ports
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
