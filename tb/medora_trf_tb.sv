@@ -1,0 +1,1076 @@
+`timescale 1ns/1ps
+
+module medora_trf_tb;
+  import trf_model_pkg::*;
+
+  // clocks and ports
+  logic clk = 0;
+  logic scan_clk = 0;
+  logic rst_n = 0;
+  logic cluster_valid = 0;
+  logic [127:0] cluster_data = '0;
+  logic track_ready = 0;
+  logic scan_en = 0;
+  logic test_mode = 0;
+  logic [15:0] scan_in = '0;
+  wire cluster_ready;
+  wire track_valid;
+  wire [255:0] track_data;
+  wire [15:0] scan_out;
+
+  real period_ns = 1.0395;
+
+  medora_trf dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .cluster_valid(cluster_valid),
+    .cluster_data(cluster_data),
+    .cluster_ready(cluster_ready),
+    .track_valid(track_valid),
+    .track_data(track_data),
+    .track_ready(track_ready),
+    .scan_clk(scan_clk),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial forever #5.0 scan_clk = ~scan_clk;
+
+  // bench state
+  trf_model model = new;
+  trf_model gen = new;
+  string test_name = "basic";
+  int seed = 1;
+  int errors = 0;
+  bit verbose = 0;
+  longint cycle = 0;
+  longint cycle_limit = 200000;
+
+  bit [127:0] tx_queue[$];
+  int gap_percent = 0;
+  int ready_percent = 100;
+  int tx_depth = 24;
+
+  expect_t expected[64][$];
+  expect_t grace[64][$];
+  int words_checked = 0;
+  int words_incomplete = 0;
+  int words_from_grace = 0;
+  longint packets_accepted = 0;
+  longint clusters_accepted = 0;
+  longint packets_discarded = 0;
+
+  bit offering = 0;
+  bit [255:0] offered_word;
+  int offered_dropped_high;
+  int offered_unknown_high;
+
+  int fall_edges = 0;
+  int rise_edges = 100;
+  int resets_seen = 0;
+
+  // generator settings
+  s64 cfg_value[20];
+  real geo_y_low = -7000.0;
+  real geo_y_high = 7000.0;
+  int max_skip = 1;
+  int reverse_percent = 30;
+  int outlier_percent = 4;
+  int length_low = 8;
+  int length_high = 40;
+  real noise_pu = 10.0;
+  int charge_max = 6000;
+  bit number_used[64];
+
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR at cycle %0d: %s", cycle, message);
+    if (errors >= 10) begin
+      $display("BENCH FAIL: %0d errors", errors);
+      $finish;
+    end
+  endfunction
+
+  // output word check
+  function automatic string field_diff(bit [255:0] got, bit [255:0] want);
+    string names[14] = '{"y", "s", "c", "z", "t", "P_yy", "P_zz", "chi-square", "charge",
+                         "used", "outliers", "row", "complete", "track"};
+    int lsb[14] = '{0, 24, 48, 72, 96, 120, 144, 168, 192, 212, 220, 228, 235, 236};
+    int width[14] = '{24, 24, 24, 24, 24, 24, 24, 24, 20, 8, 8, 7, 1, 6};
+    string text = "";
+    for (int i = 0; i < 14; i++) begin
+      bit [255:0] mask = ((256'd1 << width[i]) - 1) << lsb[i];
+      if (((got ^ want) & mask) != 0)
+        text = {text, $sformatf(" %s got %0h want %0h;", names[i], (got & mask) >> lsb[i],
+                                (want & mask) >> lsb[i])};
+    end
+    return text;
+  endfunction
+
+  function automatic void check_word(bit [255:0] word, int dropped_high, int unknown_high,
+                                     bit in_reset);
+    int number = int'(word[241:236]);
+    int dropped = int'(word[249:242]);
+    int unknown = int'(word[255:250]);
+    expect_t e;
+    if (expected[number].size() > 0) begin
+      e = expected[number].pop_front();
+    end else if (in_reset && grace[number].size() > 0) begin
+      e = grace[number].pop_front();
+      dropped_high = 255;
+      unknown_high = 63;
+      words_from_grace++;
+    end else begin
+      fail($sformatf("unexpected word for track %0d: %h", number, word));
+      return;
+    end
+    words_checked++;
+    if (!word[235]) words_incomplete++;
+    if (verbose)
+      $display("track %2d y %0d s %0d c %0d z %0d t %0d pyy %0d pzz %0d chi %0d charge %0d used %0d outliers %0d row %0d complete %0b dropped %0d unknown %0d",
+               number, $signed(word[23:0]), $signed(word[47:24]), $signed(word[71:48]),
+               $signed(word[95:72]), $signed(word[119:96]), $signed(word[143:120]),
+               $signed(word[167:144]), word[191:168], word[211:192], word[219:212],
+               word[227:220], word[234:228], word[235], dropped, unknown);
+    if (word[241:0] != e.word[241:0])
+      fail($sformatf("track %0d word mismatch:%s\n  got  %h\n  want %h", number,
+                     field_diff(word, e.word), word, e.word));
+    if (dropped < e.dropped_low || dropped > dropped_high)
+      fail($sformatf("track %0d dropped count %0d outside [%0d, %0d]", number, dropped,
+                     e.dropped_low, dropped_high));
+    if (unknown < e.unknown_low || unknown > unknown_high)
+      fail($sformatf("track %0d unknown count %0d outside [%0d, %0d]", number, unknown,
+                     e.unknown_low, unknown_high));
+  endfunction
+
+  function automatic int pending_words();
+    int total = 0;
+    foreach (expected[i]) total += expected[i].size();
+    return total;
+  endfunction
+
+  function automatic bit any_live();
+    foreach (model.live[i]) if (model.live[i]) return 1;
+    return 0;
+  endfunction
+
+  // port monitors and drivers
+  always @(posedge clk) begin
+    bit taken;
+    bit window;
+    expect_t e;
+    cycle++;
+    if (cycle > cycle_limit) begin
+      $display("ERROR: watchdog at cycle %0d, %0d packets queued, %0d words pending", cycle,
+               tx_queue.size(), pending_words());
+      $display("BENCH FAIL: watchdog");
+      $finish;
+    end
+
+    // reset
+    if (!rst_n) begin
+      if (fall_edges == 0) begin
+        $display("reset %0d at cycle %0d: %0d words pending, %0d packets queued", resets_seen + 1,
+                 cycle, pending_words(), tx_queue.size());
+        model.reset();
+        foreach (expected[i]) begin
+          grace[i] = expected[i];
+          expected[i].delete();
+        end
+        resets_seen++;
+      end
+      fall_edges++;
+      rise_edges = 0;
+      if (fall_edges >= 4 && (cluster_ready || track_valid))
+        fail($sformatf("cluster_ready %0b track_valid %0b while the synchronized reset is asserted",
+                       cluster_ready, track_valid));
+    end else begin
+      if (fall_edges != 0) rise_edges = 0;
+      fall_edges = 0;
+      if (rise_edges < 100) rise_edges++;
+      if (rise_edges <= 2 && (cluster_ready || track_valid))
+        fail($sformatf("cluster_ready %0b track_valid %0b before the synchronized release",
+                       cluster_ready, track_valid));
+      if (rise_edges == 3 && cluster_ready)
+        fail("cluster_ready in the first cycle after the synchronized release");
+    end
+    window = (fall_edges > 0 && fall_edges < 4);
+    if (fall_edges >= 4) foreach (grace[i]) grace[i].delete();
+
+    // track port
+    if (fall_edges > 0 || rise_edges <= 3) begin
+      offering = 0;
+    end else if (offering && (!track_valid || track_data != offered_word)) begin
+      fail($sformatf("offered word changed or withdrawn before it was taken: was %h, now valid %0b %h",
+                     offered_word, track_valid, track_data));
+      offering = 0;
+    end
+    if (track_valid && !offering) begin
+      offered_word = track_data;
+      offered_dropped_high = model.dropped;
+      offered_unknown_high = model.unknown;
+    end
+    if (track_valid && track_ready) begin
+      check_word(track_data, offered_dropped_high, offered_unknown_high, window);
+      offering = 0;
+    end else begin
+      offering = track_valid && fall_edges == 0;
+    end
+
+    // cluster port
+    taken = cluster_valid && cluster_ready;
+    if (taken) begin
+      if (fall_edges == 0) begin
+        model.accept(cluster_data);
+        packets_accepted++;
+        if (cluster_data[127:125] == 3'd1) clusters_accepted++;
+        while (model.results.size() > 0) begin
+          e = model.results.pop_front();
+          expected[e.track].push_back(e);
+        end
+      end else begin
+        packets_discarded++;
+      end
+    end
+    if (!cluster_valid || taken) begin
+      if (tx_queue.size() > 0 && ($urandom_range(99) >= gap_percent)) begin
+        cluster_valid <= 1;
+        cluster_data <= tx_queue.pop_front();
+      end else begin
+        cluster_valid <= 0;
+        cluster_data <= {$urandom, $urandom, $urandom, $urandom};
+      end
+    end
+
+    track_ready <= ($urandom_range(99) < ready_percent);
+  end
+
+  // stimulus helpers
+  task automatic cycles(int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  task automatic push(bit [127:0] packet);
+    while (tx_queue.size() >= tx_depth) @(posedge clk);
+    tx_queue.push_back(packet);
+    gen.accept(packet);
+    gen.results.delete();
+  endtask
+
+  task automatic wait_sent(int timeout = 30000);
+    int n = 0;
+    while (tx_queue.size() > 0 || cluster_valid) begin
+      @(posedge clk);
+      if (++n > timeout) begin
+        fail("input stream did not drain");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_safe(int timeout = 20000);
+    int n = 0;
+    wait_sent(timeout);
+    while (pending_words() > 0 || offering || any_live() || track_valid) begin
+      @(posedge clk);
+      if (++n > timeout) begin
+        fail($sformatf("%0d track words never came out", pending_words()));
+        foreach (expected[i])
+          if (expected[i].size() > 0) $display("  track %0d: %0d words pending", i, expected[i].size());
+        return;
+      end
+    end
+  endtask
+
+  task automatic reset_pulse(real low_cycles, real phase);
+    @(posedge clk);
+    #(period_ns * phase);
+    rst_n = 0;
+    #(period_ns * low_cycles);
+    rst_n = 1;
+  endtask
+
+  function automatic bit [127:0] noise128();
+    return {$urandom, $urandom, $urandom, $urandom};
+  endfunction
+
+  // configuration
+  function automatic void default_config();
+    cfg_value[PAD_PITCH] = 640 + $urandom_range(40) - 20;
+    cfg_value[Y0_BASE] = -10240 + $urandom_range(400) - 200;
+    cfg_value[Y0_STEP] = -128 + $urandom_range(30) - 15;
+    cfg_value[V_DRIFT] = 10240 + $urandom_range(400) - 200;
+    cfg_value[Z0] = -1000 + $urandom_range(400) - 200;
+    cfg_value[YMAP_MIN] = -11500;
+    cfg_value[YMAP_SCALE] = 11439;
+    cfg_value[ZMAP_MIN] = -2000;
+    cfg_value[ZMAP_SCALE] = 1382;
+    cfg_value[R_Y] = 9600 + $urandom_range(2000);
+    cfg_value[R_Z] = 9600 + $urandom_range(2000);
+    cfg_value[GATE] = 400 + $urandom_range(100);
+    cfg_value[Q_MS] = 40 + $urandom_range(40);
+    cfg_value[Q_S0] = 1500 + $urandom_range(1000);
+    cfg_value[Q_C] = 150 + $urandom_range(100);
+    cfg_value[P0_Y] = 4000000 + $urandom_range(200000);
+    cfg_value[P0_S] = 1000000 + $urandom_range(100000);
+    cfg_value[P0_C] = 200000 + $urandom_range(20000);
+    cfg_value[P0_Z] = 4000000 + $urandom_range(200000);
+    cfg_value[P0_T] = 1000000 + $urandom_range(100000);
+  endfunction
+
+  function automatic int register_width(int address);
+    case (address)
+      PAD_PITCH: return 12;
+      Y0_STEP, V_DRIFT, YMAP_SCALE, ZMAP_SCALE: return 16;
+      default: return 24;
+    endcase
+  endfunction
+
+  function automatic bit [127:0] config_packet(int address, s64 value);
+    bit [127:0] packet = noise128();
+    int width = (address < 20) ? register_width(address) : 24;
+    packet[127:125] = 3'd2;
+    packet[124:117] = 8'(address);
+    packet[23:0] = 24'($urandom);
+    for (int b = 0; b < width; b++) packet[b] = value[b];
+    return packet;
+  endfunction
+
+  task automatic write_register(int address, s64 value);
+    if (address < 20) cfg_value[address] = value;
+    push(config_packet(address, value));
+  endtask
+
+  task automatic configure();
+    for (int i = 0; i < 20; i++) push(config_packet(i, cfg_value[i]));
+  endtask
+
+  // displacement map
+  real map_phase[6];
+
+  function automatic bit [29:0] smooth_node(int index);
+    int r = index >> 7;
+    int y = (index >> 3) & 15;
+    int z = index & 7;
+    real dx, dy, dz;
+    s64 ix, iy, iz;
+    dx = 170.0 * $sin(0.45 * r + 0.3 * y + map_phase[0]) + 40.0 * $cos(0.9 * z + map_phase[1]);
+    dy = 200.0 * $sin(0.35 * y + 0.25 * r + map_phase[2]) * $cos(0.5 * z + map_phase[3]);
+    dz = 140.0 * $cos(0.3 * r + 0.45 * z + map_phase[4]) + 30.0 * $sin(0.6 * y + map_phase[5]);
+    ix = s64'(dx) + $urandom_range(48) - 24;
+    iy = s64'(dy) + $urandom_range(60) - 30;
+    iz = s64'(dz) + $urandom_range(40) - 20;
+    if ($urandom_range(99) < 3) ix = ($urandom_range(1) ? 1 : -1) * (420 + $urandom_range(91));
+    if ($urandom_range(99) < 3) iy = ($urandom_range(1) ? 1 : -1) * (420 + $urandom_range(91));
+    if ($urandom_range(99) < 3) iz = ($urandom_range(1) ? 1 : -1) * (420 + $urandom_range(91));
+    return pack_displacement(clamp(ix, -512, 511), clamp(iy, -512, 511), clamp(iz, -512, 511));
+  endfunction
+
+  function automatic bit [40:0] node_field(int index, bit [29:0] value);
+    return {11'(index), value[9:0], value[19:10], value[29:20]};
+  endfunction
+
+  function automatic bit [127:0] map_packet(int count, int index[3], bit [29:0] value[3]);
+    bit [127:0] packet = noise128();
+    packet[127:125] = 3'd3;
+    packet[124:123] = 2'(count);
+    for (int n = 0; n < count; n++) packet[122 - 41 * n -: 41] = node_field(index[n], value[n]);
+    return packet;
+  endfunction
+
+  // every node, three banks a packet
+  task automatic write_map();
+    int order[2048];
+    int index[3];
+    bit [29:0] value[3];
+    foreach (map_phase[i]) map_phase[i] = $urandom_range(628) / 100.0;
+    for (int address = 0; address < 256; address++)
+      for (int bank = 0; bank < 8; bank++) begin
+        int r = ((address >> 5) << 1) | (bank >> 2);
+        int y = (((address >> 2) & 7) << 1) | ((bank >> 1) & 1);
+        int z = ((address & 3) << 1) | (bank & 1);
+        order[address * 8 + bank] = node_index(r, y, z);
+      end
+    for (int i = 0; i < 2048; i += 3) begin
+      int count = (2048 - i < 3) ? 2048 - i : 3;
+      for (int n = 0; n < count; n++) begin
+        index[n] = order[i + n];
+        value[n] = smooth_node(index[n]);
+      end
+      push(map_packet(count, index, value));
+    end
+  endtask
+
+  // helix tracks
+  class track_source;
+    int number;
+    int rows[$];
+    int row0;
+    real y0, z0, s0, c0, t0;
+    int emitted;
+  endclass
+
+  track_source active[$];
+
+  function automatic real gauss();
+    real sum = 0.0;
+    for (int i = 0; i < 4; i++) sum += $urandom_range(1000000) / 1000000.0;
+    return (sum - 2.0) * 1.732;
+  endfunction
+
+  function automatic real uniform(real low, real high);
+    return low + (high - low) * ($urandom_range(1000000) / 1000000.0);
+  endfunction
+
+  function automatic int pick_number();
+    int choices[$];
+    for (int i = 0; i < 64; i++) if (!number_used[i]) choices.push_back(i);
+    if (choices.size() == 0) return -1;
+    return choices[$urandom_range(choices.size() - 1)];
+  endfunction
+
+  function automatic track_source make_track(int number, int length);
+    track_source t = new;
+    int dir = ($urandom_range(99) < reverse_percent) ? -1 : 1;
+    int span = 0;
+    int row;
+    int step[$];
+    for (int i = 0; i < length; i++) begin
+      int d = 1 + ((max_skip > 0) ? $urandom_range(max_skip) : 0);
+      if (max_skip > 1 && $urandom_range(99) < 40) d = 1;
+      if (span + d > 126) break;
+      step.push_back(d);
+      span += d;
+    end
+    t.number = number;
+    t.row0 = (dir > 0) ? $urandom_range(127 - span) : span + $urandom_range(127 - span);
+    row = t.row0;
+    foreach (step[i]) begin
+      row += dir * step[i];
+      t.rows.push_back(row);
+    end
+    t.s0 = uniform(-25.0, 25.0);
+    t.c0 = uniform(-0.3, 0.3);
+    t.t0 = uniform(-150.0, 150.0);
+    t.y0 = uniform(geo_y_low + 1500.0, geo_y_high - 1500.0);
+    t.z0 = uniform(12000.0, 68000.0);
+    t.emitted = 0;
+    return t;
+  endfunction
+
+  function automatic void measure(int row, real y, real z, real s, real t, bit outlier,
+                                  output int pad, output int time_bin);
+    bit [29:0] d = gen.lookup(row, s64'(y), s64'(z));
+    real dx = word_component(d, 0) / 1024.0;
+    real ym = y + word_component(d, 1) - s * dx + noise_pu * gauss();
+    real zm = z + word_component(d, 2) - t * dx + noise_pu * gauss();
+    real base;
+    s64 raw_pad, raw_time, origin, pitch, drift, z_origin;
+    origin = gen.cfg[Y0_BASE] + ((s64'(row) * gen.cfg[Y0_STEP]) >>> 4);
+    pitch = gen.cfg[PAD_PITCH];
+    drift = gen.cfg[V_DRIFT];
+    z_origin = gen.cfg[Z0];
+    if (outlier) begin
+      if ($urandom_range(1)) ym += ($urandom_range(1) ? 1.0 : -1.0) * uniform(80.0, 400.0);
+      else zm += ($urandom_range(1) ? 1.0 : -1.0) * uniform(80.0, 400.0);
+    end
+    base = ym - origin;
+    raw_pad = s64'(base * 128.0 / pitch);
+    raw_time = s64'((zm - z_origin) * 2048.0 / drift);
+    pad = int'(clamp(raw_pad, 0, 4095));
+    time_bin = int'(clamp(raw_time, 0, 16383));
+  endfunction
+
+  function automatic bit [127:0] seed_packet(track_source t);
+    bit [127:0] packet = noise128();
+    int pad, time_bin;
+    s64 s = s64'((t.s0 + uniform(-1.0, 1.0)) * 2048.0);
+    s64 tt = s64'((t.t0 + uniform(-1.0, 1.0)) * 2048.0);
+    s64 c = s64'((t.c0 + uniform(-0.02, 0.02)) * 524288.0);
+    measure(t.row0, t.y0, t.z0, t.s0, t.t0, 0, pad, time_bin);
+    packet[127:125] = 3'd0;
+    packet[124:119] = 6'(t.number);
+    packet[117:111] = 7'(t.row0);
+    packet[110:99] = 12'(pad);
+    packet[98:85] = 14'(time_bin);
+    packet[84:61] = s[23:0];
+    packet[60:37] = tt[23:0];
+    packet[36:13] = c[23:0];
+    return packet;
+  endfunction
+
+  function automatic bit [127:0] cluster_packet(track_source t);
+    bit [127:0] packet = noise128();
+    int pad, time_bin;
+    int row = t.rows.pop_front();
+    real k = row - t.row0;
+    real y = t.y0 + t.s0 * k + 0.5 * t.c0 * k * k;
+    real z = t.z0 + t.t0 * k;
+    measure(row, y, z, t.s0 + t.c0 * k, t.t0,
+            (t.emitted > 0 && $urandom_range(99) < outlier_percent), pad, time_bin);
+    packet[127:125] = 3'd1;
+    packet[124:119] = 6'(t.number);
+    packet[118] = (t.rows.size() == 0);
+    packet[117:111] = 7'(row);
+    packet[110:99] = 12'(pad);
+    packet[98:85] = 14'(time_bin);
+    packet[84:69] = 16'($urandom_range(charge_max));
+    t.emitted++;
+    return packet;
+  endfunction
+
+  function automatic bit [127:0] stray_cluster(int number);
+    bit [127:0] packet = noise128();
+    packet[127:125] = 3'd1;
+    packet[124:119] = 6'(number);
+    packet[117:111] = 7'($urandom_range(127));
+    return packet;
+  endfunction
+
+  function automatic bit [127:0] unknown_packet();
+    bit [127:0] packet = noise128();
+    packet[127:125] = 3'(4 + $urandom_range(3));
+    return packet;
+  endfunction
+
+  task automatic start_track(int number, int length);
+    track_source t = make_track(number, length);
+    number_used[number] = 1;
+    active.push_back(t);
+    push(seed_packet(t));
+  endtask
+
+  task automatic step_track(int slot);
+    track_source t = active[slot];
+    push(cluster_packet(t));
+    if (t.rows.size() == 0) begin
+      number_used[t.number] = 0;
+      active.delete(slot);
+    end
+  endtask
+
+  // interleaved traffic
+  int p_unknown = 0;
+  int p_stray = 0;
+  int p_conversion = 0;
+  int p_reseed = 0;
+  bit stop_traffic = 0;
+
+  task automatic conversion_change();
+    case ($urandom_range(4))
+      0: write_register(PAD_PITCH, 620 + $urandom_range(40));
+      1: write_register(Y0_BASE, -10240 + $urandom_range(400) - 200);
+      2: write_register(Y0_STEP, -128 + $urandom_range(30) - 15);
+      3: write_register(V_DRIFT, 10040 + $urandom_range(400));
+      default: write_register(Z0, -1200 + $urandom_range(400));
+    endcase
+  endtask
+
+  task automatic reseed(int slot, int length);
+    track_source t = active[slot];
+    active.delete(slot);
+    start_track(t.number, length);
+  endtask
+
+  task automatic extras();
+    int number;
+    if ($urandom_range(999) < p_unknown) push(unknown_packet());
+    if ($urandom_range(999) < p_stray) begin
+      number = $urandom_range(63);
+      if (!gen.open[number]) push(stray_cluster(number));
+    end
+    if ($urandom_range(999) < p_conversion) conversion_change();
+    if (active.size() > 0 && $urandom_range(999) < p_reseed)
+      reseed($urandom_range(active.size() - 1), length_low + $urandom_range(length_high - length_low));
+  endtask
+
+  task automatic traffic(int total, int concurrent);
+    int started = 0;
+    while ((started < total || active.size() > 0) && !stop_traffic) begin
+      extras();
+      if (started < total && (active.size() == 0 ||
+          (active.size() < concurrent && $urandom_range(99) < 30))) begin
+        int number = pick_number();
+        if (number >= 0) begin
+          start_track(number, length_low + $urandom_range(length_high - length_low));
+          started++;
+        end
+      end else if (active.size() > 0) begin
+        step_track($urandom_range(active.size() - 1));
+      end
+    end
+  endtask
+
+  task automatic finish_tracks();
+    while (active.size() > 0) step_track($urandom_range(active.size() - 1));
+  endtask
+
+  task automatic run_track(int number, int length);
+    start_track(number, length);
+    while (slot_of(number) >= 0) step_track(slot_of(number));
+  endtask
+
+  function automatic int slot_of(int number);
+    foreach (active[i]) if (active[i].number == number) return i;
+    return -1;
+  endfunction
+
+  task automatic emit(int number, int count);
+    for (int i = 0; i < count; i++) begin
+      int slot = slot_of(number);
+      if (slot < 0) return;
+      step_track(slot);
+    end
+  endtask
+
+  task automatic setup();
+    default_config();
+    rst_n = 0;
+    cycles(6);
+    #(period_ns * 0.3);
+    rst_n = 1;
+    cycles(4);
+    configure();
+    write_map();
+    wait_sent();
+  endtask
+
+  // tests
+  task automatic test_basic();
+    traffic(4, 1);
+    wait_safe();
+    traffic(10, 3);
+  endtask
+
+  task automatic test_random();
+    for (int phase = 0; phase < 3; phase++) begin
+      gap_percent = $urandom_range(40);
+      ready_percent = 30 + $urandom_range(70);
+      max_skip = $urandom_range(3);
+      p_unknown = 10;
+      p_stray = 15;
+      p_conversion = 10;
+      p_reseed = 15;
+      traffic(24, 2 + $urandom_range(10));
+      wait_safe();
+      default_config();
+      configure();
+      if (phase == 0) write_map();
+    end
+  endtask
+
+  task automatic test_queue_full();
+    int held;
+
+    // finished tracks held by the merger
+    ready_percent = 0;
+    for (int n = 0; n < 12; n++) run_track(n, 2);
+    wait_sent();
+    cycles(300);
+    if (pending_words() != 12) fail($sformatf("%0d of 12 finished tracks pending", pending_words()));
+
+    // seeds that must wait, then other tracks that must not
+    start_track(20, 30);
+    start_track(21, 30);
+    for (int n = 0; n < 12; n++) begin
+      start_track(n, 10);
+      emit(n, 6);
+    end
+    for (int i = 0; i < 30; i++) begin
+      emit(20, 1);
+      emit(21, 1);
+    end
+    wait_sent(8000);
+    cycles(300);
+
+    // the queue held full with one packet a cycle
+    tx_depth = 64;
+    for (int i = 0; i < 4; i++)
+      for (int n = 0; n < 12; n++) emit(n, 1);
+    cycles(500);
+    held = tx_queue.size() + cluster_valid;
+    $display("%0d packets held while track_ready was low", held);
+    if (held == 0) fail("no packet held back by a full queue while track_ready was low");
+    ready_percent = 100;
+    wait_safe();
+    tx_depth = 24;
+
+    // full again, then drained by a toggling merger
+    ready_percent = 0;
+    traffic(20, 20);
+    cycles(400);
+    ready_percent = 40;
+  endtask
+
+  task automatic test_missed_rows();
+    max_skip = 4;
+    reverse_percent = 50;
+    traffic(16, 5);
+    wait_safe();
+    gap_percent = 20;
+    ready_percent = 60;
+    traffic(16, 8);
+  endtask
+
+  task automatic test_seed_after_last();
+    int number;
+    for (int i = 0; i < 6; i++) begin
+      number = $urandom_range(63);
+      run_track(number, 3 + $urandom_range(10));
+      run_track(number, 3 + $urandom_range(10));
+    end
+    wait_safe();
+    ready_percent = 20;
+    for (int i = 0; i < 6; i++) begin
+      start_track(40, 4 + $urandom_range(6));
+      start_track(41, 4 + $urandom_range(6));
+      emit(40, 20);
+      emit(41, 20);
+    end
+    for (int i = 0; i < 4; i++) begin
+      start_track(50, 2);
+      start_track(51, 3);
+      emit(50, 2);
+      emit(51, 3);
+    end
+  endtask
+
+  task automatic test_seed_live();
+    // closed after some clusters
+    start_track(5, 20);
+    emit(5, 6);
+    reseed(slot_of(5), 10);
+    emit(5, 10);
+
+    // closed before any cluster
+    start_track(6, 10);
+    reseed(slot_of(6), 5);
+    emit(6, 5);
+
+    // three seeds in a row
+    start_track(7, 12);
+    emit(7, 3);
+    reseed(slot_of(7), 12);
+    reseed(slot_of(7), 12);
+    emit(7, 12);
+    wait_safe();
+
+    // among other tracks, with a stalling merger
+    ready_percent = 50;
+    gap_percent = 10;
+    p_reseed = 80;
+    traffic(30, 8);
+    p_reseed = 0;
+    wait_safe();
+
+    // left open and closed by a seed at the end
+    start_track(9, 30);
+    emit(9, 12);
+    start_track(10, 5);
+    reseed(slot_of(9), 3);
+    finish_tracks();
+  endtask
+
+  task automatic test_config_after_cluster();
+    for (int i = 0; i < 4; i++) start_track(pick_number(), 40);
+    for (int i = 0; i < 120 && active.size() > 0; i++) begin
+      step_track($urandom_range(active.size() - 1));
+      case (i % 5)
+        0: write_register(PAD_PITCH, (cfg_value[PAD_PITCH] == 640) ? 661 : 640);
+        1: write_register(Y0_BASE, cfg_value[Y0_BASE] + (((i / 5) % 2) ? -37 : 37));
+        2: write_register(Y0_STEP, cfg_value[Y0_STEP] + (((i / 5) % 2) ? -5 : 5));
+        3: write_register(V_DRIFT, cfg_value[V_DRIFT] + (((i / 5) % 2) ? -150 : 150));
+        default: write_register(Z0, cfg_value[Z0] + (((i / 5) % 2) ? -41 : 41));
+      endcase
+      if (i % 7 == 3) start_track(pick_number(), 20);
+    end
+    finish_tracks();
+    wait_safe();
+    gap_percent = 30;
+    ready_percent = 70;
+    p_conversion = 300;
+    traffic(10, 4);
+    p_conversion = 0;
+  endtask
+
+  // nodes that a track's lookups use
+  function automatic void corners(track_source t, ref int list[$]);
+    int ur, uy, uz;
+    foreach (t.rows[i]) begin
+      real k = t.rows[i] - t.row0;
+      gen.map_coordinates(t.rows[i], s64'(t.y0 + t.s0 * k + 0.5 * t.c0 * k * k),
+                          s64'(t.z0 + t.t0 * k), ur, uy, uz);
+      for (int c = 0; c < 8; c++)
+        list.push_back(node_index((ur >> 8) + c[2], (uy >> 8) + c[1], (uz >> 8) + c[0]));
+    end
+  endfunction
+
+  function automatic int same_bank(int index);
+    int r = index >> 7;
+    int y = (index >> 3) & 15;
+    int z = index & 7;
+    return node_index(r, y, (z + 2) & 7);
+  endfunction
+
+  task automatic test_errors();
+    int index[3];
+    bit [29:0] value[3];
+    int list[$];
+    track_source t;
+    int target;
+
+    // unknown packets, stray clusters and ignored registers among live tracks
+    p_unknown = 60;
+    p_stray = 120;
+    traffic(12, 4);
+    for (int i = 0; i < 80; i++) begin
+      push(unknown_packet());
+      push(stray_cluster(63));
+      push(config_packet(20 + $urandom_range(235), s64'($urandom)));
+    end
+    for (int i = 0; i < 200; i++) push(stray_cluster(62));
+    p_unknown = 0;
+    p_stray = 0;
+    traffic(6, 3);
+    wait_safe();
+
+    // map writes that lose nodes, then tracks through those nodes
+    for (int pass = 0; pass < 4; pass++) begin
+      t = make_track(30 + pass, 30);
+      list.delete();
+      corners(t, list);
+      target = list[$urandom_range(list.size() - 1)];
+      index[0] = target;
+      index[1] = same_bank(target);
+      index[2] = list[$urandom_range(list.size() - 1)];
+      for (int n = 0; n < 3; n++) value[n] = 30'($urandom);
+      case (pass)
+        0: push(map_packet(2, index, value));
+        1: begin
+          index[1] = index[0];
+          index[0] = same_bank(target);
+          index[2] = same_bank(index[2]);
+          push(map_packet(3, index, value));
+        end
+        2: begin
+          index[2] = index[0];
+          index[0] = list[$urandom_range(list.size() - 1)];
+          push(map_packet(3, index, value));
+        end
+        default: begin
+          for (int n = 0; n < 3; n++) index[n] = list[$urandom_range(list.size() - 1)];
+          push(map_packet(3, index, value) & ~(128'd3 << 123));
+        end
+      endcase
+      wait_sent();
+      model.clear_touched();
+      number_used[t.number] = 1;
+      active.push_back(t);
+      push(seed_packet(t));
+      finish_tracks();
+      wait_safe();
+      if (!model.touched[target]) fail($sformatf("map write test: node %0d never looked up", target));
+    end
+
+    // saturated counts and sums
+    write_register(GATE, 0);
+    t = make_track(40, 1);
+    t.rows.delete();
+    for (int i = 0; i < 270; i++) t.rows.push_back(t.row0 + ((i % 2) ? 0 : ((t.row0 < 64) ? 1 : -1)));
+    number_used[t.number] = 1;
+    active.push_back(t);
+    push(seed_packet(t));
+    finish_tracks();
+    wait_safe();
+    write_register(GATE, 24'h7fffff);
+    charge_max = 65535;
+    noise_pu = 300.0;
+    t = make_track(41, 1);
+    t.rows.delete();
+    for (int i = 0; i < 270; i++) t.rows.push_back(t.row0 + ((i % 2) ? 0 : ((t.row0 < 64) ? 1 : -1)));
+    number_used[t.number] = 1;
+    active.push_back(t);
+    push(seed_packet(t));
+    finish_tracks();
+  endtask
+
+  task automatic stale_and_restart();
+    int stale[$];
+    foreach (active[i]) stale.push_back(active[i].number);
+    wait_sent();
+    active.delete();
+    foreach (number_used[i]) number_used[i] = 0;
+    gen.reset();
+    for (int n = 0; n < 64; n++)
+      if (model.open[n]) push(stray_cluster(n) | (128'd1 << 118));
+    default_config();
+    configure();
+    foreach (stale[i]) push(stray_cluster(stale[i]));
+  endtask
+
+  task automatic reset_in_traffic(int delay, real low_cycles, real phase);
+    longint accepted_at_release;
+    stop_traffic = 0;
+    gap_percent = 70;
+    fork
+      traffic(60, 10);
+      begin
+        cycles(delay);
+        gap_percent = 97;
+        cycles(300);
+        gap_percent = 0;
+        cycles(4);
+        reset_pulse(low_cycles, phase);
+        accepted_at_release = packets_accepted;
+        while (packets_accepted < accepted_at_release + 8) @(posedge clk);
+        stop_traffic = 1;
+      end
+    join
+    stop_traffic = 0;
+    stale_and_restart();
+    gap_percent = 20;
+  endtask
+
+  task automatic test_reset();
+    length_low = 3;
+    length_high = 10;
+    ready_percent = 70;
+    reset_in_traffic(900, 4.0, 0.3);
+    traffic(10, 4);
+    wait_safe();
+
+    ready_percent = 0;
+    reset_in_traffic(1200, 9.5, 0.8);
+    ready_percent = 70;
+    traffic(10, 4);
+    wait_safe();
+
+    ready_percent = 50;
+    reset_in_traffic(700, 4.0, 0.05);
+    traffic(12, 6);
+    if (resets_seen != 4) fail($sformatf("%0d resets seen", resets_seen));
+  endtask
+
+  // sustained workload
+  int map_writes_per_cluster = 3;
+  bit volatile_node[2048];
+  longint starved = 0;
+  bit measuring = 0;
+
+  always @(posedge clk) if (measuring && !cluster_valid) starved++;
+
+  function automatic int workload_node(int bank);
+    int r = ($urandom_range(7) << 1) | bank[2];
+    int y = ((6 + $urandom_range(1)) << 1) | bank[1];
+    int z = ($urandom_range(3) << 1) | bank[0];
+    return node_index(r, y, z);
+  endfunction
+
+  task automatic workload_map_write();
+    int index[3];
+    bit [29:0] value[3];
+    int banks[$] = '{0, 1, 2, 3, 4, 5, 6, 7};
+    banks.shuffle();
+    for (int n = 0; n < 3; n++) begin
+      index[n] = workload_node(banks[n]);
+      value[n] = 30'($urandom);
+      volatile_node[index[n]] = 1;
+    end
+    push(map_packet(3, index, value));
+  endtask
+
+  task automatic workload_stream(int concurrent);
+    int next_number = 0;
+    int turn = 0;
+    while (!stop_traffic) begin
+      while (active.size() < concurrent) begin
+        while (number_used[next_number]) next_number = (next_number + 1) % 64;
+        start_track(next_number, 20 + $urandom_range(20));
+        next_number = (next_number + 1) % 64;
+      end
+      turn = (turn + 1) % active.size();
+      step_track(turn);
+      for (int i = 0; i < map_writes_per_cluster; i++) workload_map_write();
+    end
+  endtask
+
+  task automatic test_workload();
+    longint clusters0, cycle0;
+    real figure;
+    max_skip = 0;
+    reverse_percent = 0;
+    length_low = 20;
+    length_high = 40;
+    stop_traffic = 0;
+    model.clear_touched();
+    fork
+      workload_stream(12);
+      begin
+        while (clusters_accepted < 300) @(posedge clk);
+        cycles(1000);
+        clusters0 = clusters_accepted;
+        cycle0 = cycle;
+        measuring = 1;
+        cycles(3000);
+        measuring = 0;
+        figure = real'(cycle - cycle0) / real'(clusters_accepted - clusters0);
+        stop_traffic = 1;
+      end
+    join
+    finish_tracks();
+    if (starved != 0) fail($sformatf("input idle for %0d cycles of the measurement", starved));
+    $display("FIGURE cycles_per_cluster %0.2f", figure);
+    wait_safe();
+    foreach (volatile_node[i])
+      if (volatile_node[i] && model.touched[i])
+        fail($sformatf("workload lookup touched node %0d that the workload rewrites", i));
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    verbose = $test$plusargs("verbose");
+    $display("test %s seed %0d period %0.4f ns", test_name, seed, period_ns);
+    if (test_name == "workload") begin
+      geo_y_low = -10000.0;
+      geo_y_high = 1500.0;
+    end
+    setup();
+    case (test_name)
+      "basic": test_basic();
+      "random": test_random();
+      "queue_full": test_queue_full();
+      "missed_rows": test_missed_rows();
+      "seed_after_last": test_seed_after_last();
+      "seed_live": test_seed_live();
+      "config_after_cluster": test_config_after_cluster();
+      "errors": test_errors();
+      "reset": test_reset();
+      "workload": test_workload();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    // drain and final check
+    finish_tracks();
+    gap_percent = 0;
+    ready_percent = 100;
+    wait_safe();
+    cycles(200);
+    if (pending_words() != 0) fail($sformatf("%0d words never came out", pending_words()));
+    $display("%0d cycles, %0d packets accepted, %0d clusters, %0d discarded; %0d words checked (%0d incomplete, %0d across a reset); %0d updates, %0d outliers",
+             cycle, packets_accepted, clusters_accepted, packets_discarded, words_checked,
+             words_incomplete, words_from_grace, model.updates, model.outliers);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  end
+
+endmodule
