@@ -14,6 +14,40 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# budgets of the ports in the mode that does not use them: every port is
+# constrained in both modes, on the other mode's clock
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = "scan_clk"
+modes = ["func"]
+input_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = "clk"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "cluster_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "track_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 [[macro]]
 name = "fakeram7_256x32"
 
