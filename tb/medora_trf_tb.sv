@@ -52,6 +52,7 @@ module medora_trf_tb;
   bit verbose = 0;
   longint cycle = 0;
   longint cycle_limit = 200000;
+  int stalled_cycles = 0;
 
   bit [127:0] tx_queue[$];
   int gap_percent = 0;
@@ -167,9 +168,14 @@ module medora_trf_tb;
     bit window;
     expect_t e;
     cycle++;
-    if (cycle > cycle_limit) begin
-      $display("ERROR: watchdog at cycle %0d, %0d packets queued, %0d words pending", cycle,
-               tx_queue.size(), pending_words());
+    if (cluster_valid && !cluster_ready) stalled_cycles++;
+    else stalled_cycles = 0;
+    if (cycle > cycle_limit || stalled_cycles > 20000) begin
+      $display("ERROR: watchdog at cycle %0d: %0d packets accepted, %0d queued, %0d words pending, input held for %0d cycles",
+               cycle, packets_accepted, tx_queue.size(), pending_words(), stalled_cycles);
+      $display("  next packet %h", cluster_data);
+      foreach (expected[i])
+        if (expected[i].size() > 0) $display("  track %0d: %0d words pending", i, expected[i].size());
       $display("BENCH FAIL: watchdog");
       $finish;
     end
@@ -910,12 +916,13 @@ module medora_trf_tb;
     gen.reset();
     for (int n = 0; n < 64; n++)
       if (model.open[n]) push(stray_cluster(n) | (128'd1 << 118));
+    wait_safe();
     default_config();
     configure();
     foreach (stale[i]) push(stray_cluster(stale[i]));
   endtask
 
-  task automatic reset_in_traffic(int delay, real low_cycles, real phase);
+  task automatic reset_in_traffic(int delay, real low_cycles, real phase, int ready_after);
     longint accepted_at_release;
     stop_traffic = 0;
     gap_percent = 70;
@@ -931,6 +938,7 @@ module medora_trf_tb;
         accepted_at_release = packets_accepted;
         while (packets_accepted < accepted_at_release + 8) @(posedge clk);
         stop_traffic = 1;
+        ready_percent = ready_after;
       end
     join
     stop_traffic = 0;
@@ -942,18 +950,17 @@ module medora_trf_tb;
     length_low = 3;
     length_high = 10;
     ready_percent = 70;
-    reset_in_traffic(900, 4.0, 0.3);
+    reset_in_traffic(900, 4.0, 0.3, 70);
     traffic(10, 4);
     wait_safe();
 
     ready_percent = 0;
-    reset_in_traffic(1200, 9.5, 0.8);
-    ready_percent = 70;
+    reset_in_traffic(1200, 9.5, 0.8, 70);
     traffic(10, 4);
     wait_safe();
 
     ready_percent = 50;
-    reset_in_traffic(700, 4.0, 0.05);
+    reset_in_traffic(700, 4.0, 0.05, 50);
     traffic(12, 6);
     if (resets_seen != 4) fail($sformatf("%0d resets seen", resets_seen));
   endtask
