@@ -121,6 +121,9 @@ module pending_queue (
     end
   endgenerate
 
+  // the reservations bound each FIFO but not this buffer, which grows by one
+  // for every pop that meets a push on its RAM; push_ready holds the front
+  // end's push stage while the buffer could not take a pair
   always @(posedge clk) begin
     if (!rst_n) begin
       buffer_head <= 2'd0;
