@@ -648,6 +648,52 @@ module medora_trf_tb;
     wait_sent();
   endtask
 
+  // full-range registers and tracks, for saturation and clamping
+  function automatic bit [127:0] wild_seed(int number);
+    bit [127:0] packet = noise128();
+    packet[127:125] = 3'd0;
+    packet[124:119] = 6'(number);
+    if ($urandom_range(1)) begin
+      packet[84:61] = 24'($urandom_range(1) ? 24'h7fffff - $urandom_range(3) : 24'h800000 + $urandom_range(3));
+      packet[36:13] = 24'($urandom_range(1) ? 24'h7fffff : 24'h800000);
+    end
+    return packet;
+  endfunction
+
+  function automatic bit [127:0] wild_cluster(int number, bit last);
+    bit [127:0] packet = noise128();
+    packet[127:125] = 3'd1;
+    packet[124:119] = 6'(number);
+    packet[118] = last;
+    if ($urandom_range(3) == 0) packet[117:111] = $urandom_range(1) ? 7'd0 : 7'd127;
+    return packet;
+  endfunction
+
+  task automatic wild_registers();
+    for (int i = 0; i < 20; i++) begin
+      s64 value = sext(s64'($urandom), 24);
+      case ($urandom_range(5))
+        0: value = MAX24;
+        1: value = MIN24;
+        2: value = sext(s64'($urandom), 12);
+        default: ;
+      endcase
+      write_register(i, value);
+    end
+  endtask
+
+  task automatic wild_tracks(int count);
+    for (int pass = 0; pass < count; pass++) begin
+      wild_registers();
+      for (int n = 0; n < 6; n++) push(wild_seed(n));
+      for (int i = 0; i < 60; i++) push(wild_cluster($urandom_range(5), 0));
+      for (int n = 0; n < 6; n++) push(wild_cluster(n, 1));
+      wait_safe();
+    end
+    default_config();
+    configure();
+  endtask
+
   // tests
   task automatic test_basic();
     traffic(4, 1);
@@ -670,6 +716,8 @@ module medora_trf_tb;
       configure();
       if (phase == 0) write_map();
     end
+    wild_tracks(4);
+    traffic(10, 5);
   endtask
 
   task automatic test_queue_full();
@@ -831,6 +879,8 @@ module medora_trf_tb;
     int list[$];
     track_source t;
     int target;
+
+    wild_tracks(6);
 
     // unknown packets, stray clusters and ignored registers among live tracks
     p_unknown = 60;
