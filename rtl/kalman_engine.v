@@ -835,9 +835,7 @@ module kalman_engine #(
   assign write_enable[F_S * PORTS] = at[7];
 
   // curvature noise
-  wire [23:0] cc_7 = cov_cc;
-
-  assign write_data[F_PCC * PORTS] = {24'b0, saturate(wide(cc_7) + wide(narrow(48'(distance_scaler[1].product), 0)))};
+  assign write_data[F_PCC * PORTS] = {24'b0, saturate(wide(cov_cc) + wide(narrow(48'(distance_scaler[1].product), 0)))};
   assign write_enable[F_PCC * PORTS] = at[7];
 
   // covariance prediction, second step
