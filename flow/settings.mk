@@ -1,5 +1,5 @@
 # synthesis
-LANES ?= 6
+LANES ?= 4
 SYNTH_SDC := constraints/func.sdc
 
 # layout stages read one set of constraints with both clocks and scan left free

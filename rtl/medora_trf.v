@@ -1,5 +1,5 @@
 module medora_trf #(
-  parameter integer LANES = 6
+  parameter integer LANES = 4
 ) (
   input  wire         clk,
   input  wire         rst_n,
