@@ -186,12 +186,39 @@ def render(constants, products, offsets):
                         str(loop), str(period)])
     lines += table(summary)
     lines += ["", "P is the issue period of one track, from the section Throughput.", ""]
+    noise = {interval: offsets["P_Q"][interval] + constants["LANE_LATENCY"] + 1 for interval in (4, 5, 6, 8)}
+    lines += [
+        "The narrow products run on scalers of their own, each used in cycles that differ by",
+        "less than four or by a number that no II divides. The offsets below are those of the",
+        "cycle in which a product is formed, one cycle after its operands are registered. Only",
+        "w * a follows the lane schedule, in the cycle after q leaves its lane.",
+        "",
+    ]
+    scalers = [
+        ["scaler", "factor", "products by offset"],
+        ["distance 0", "d", "P_sc * d 4, P_ys * d 5, c * d 6"],
+        ["distance 1", "d, a", "P_cc * d 4, P_ss * d 5, q_c * a 6"],
+        ["distance 2", "d", "P_zt * d 4, s * d 5"],
+        ["distance 3", "d", "P_tt * d 4, t * d 5"],
+        ["wide 0", "d2, d", "c * d2 5, A_ys * d 8"],
+        ["wide 1", "d2, d", "P_yc * d2 5, A_yc * d 8"],
+        ["wide 2", "d2, d", "P_sc * d2 5, A_sc * d 7, A_yc * d2 8"],
+        ["wide 3", "d2, d, a", "P_cc * d2 5, A_zt * d 7, w * a "
+                               + ", ".join(f"{noise[i]} (II {i})" for i in (4, 5, 6, 8))],
+        ["correction y and z", "Dx", f"s' * Dx and t' * Dx {constants['LOOKUP_A'] + constants['MAP_LATENCY']} (lookup A), "
+                                     f"{constants['LOOKUP_B'] + constants['MAP_LATENCY']} (lookup B)"],
+        ["map coordinates y and z", "scale", f"{constants['LOOKUP_A'] - 2} (lookup A), {constants['LOOKUP_B'] - 2} (lookup B)"],
+    ]
+    lines += table(scalers, [25, 15, 60])
+    lines.append("")
     for lanes in range(4, 9):
         interval = math.ceil(30 / lanes)
         per = {p: offsets[p][interval] for p in products}
         lane, _ = check(constants, products, per, interval, lanes)
         lines += [f"LANES = {lanes}", "-" * len(f"LANES = {lanes}"), "",
-                  f"II = {interval}. Each cell gives the product and its offset.", ""]
+                  f"II = {interval}. Lookups A and B at {constants['LOOKUP_A']} and {constants['LOOKUP_B']}, "
+                  f"track-store read and write-back at 1 and {constants['WRITE_BACK']}, L = {loop}.",
+                  "Each cell gives the product and its offset.", ""]
         rows = [["offset mod II"] + [f"lane {k}" for k in range(lanes)]]
         for phase in range(interval):
             row = [str(phase)]
