@@ -1,9 +1,10 @@
-# core of 336 x 84 um in whole sites and rows; the die adds a margin of four rows all round
+# core of 345.6 x 86.4 um in whole sites and rows, 53% and 4:1 from the first
+# synthesis at four lanes; the die adds a margin of four rows all round
 set site_name asap7sc7p5t
 set site_width 0.054
 set row_height 0.27
-set core_sites 6222
-set core_rows 311
+set core_sites 6400
+set core_rows 320
 set core_margin 1.08
 set target_utilization 53
 set utilization_tolerance 3
@@ -13,8 +14,8 @@ set target_aspect 4.0
 set zones {
   front_end {0 25}
   map {25 125}
-  queue {125 165}
-  engine {165 336}
+  queue {125 175}
+  engine {175 345.6}
 }
 set zone_density_limit 65
 
@@ -33,6 +34,6 @@ set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set pin_regions {
   {cluster_valid cluster_data[*] cluster_ready} top {0 25}
-  {track_valid track_data[*] track_ready} bottom {165 336}
-  {clk rst_n scan_clk scan_en test_mode scan_in[*] scan_out[*]} left {0 84}
+  {track_valid track_data[*] track_ready} bottom {175 345.6}
+  {clk rst_n scan_clk scan_en test_mode scan_in[*] scan_out[*]} left {0 86.4}
 }
