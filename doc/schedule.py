@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Write doc/schedule.rst from the modulo schedule in rtl/kalman_engine.v, after checking it.
-
-    python3 doc/schedule.py           write doc/schedule.rst
-    python3 doc/schedule.py --check   fail if doc/schedule.rst differs from what would be written
-
-Exits non-zero if the schedule breaks a rule for any LANES from 4 to 8.
-"""
+"""Check the modulo schedule of rtl/kalman_engine.v and write doc/schedule.rst from it."""
 import math
 import pathlib
 import re
