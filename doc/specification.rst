@@ -1,6 +1,6 @@
-=============================
+==============================
 Medora-TRF block specification
-=============================
+==============================
 
 Medora-TRF refits the tracks of one TPC sector. It receives a 128-bit packet
 stream from the cluster finder, corrects every cluster for space-charge
@@ -404,7 +404,7 @@ Refit update
 ============
 
 A cluster on row r1 updates a track stored at row r0. Let d = r1 - r0 (signed,
--127 to 127), d2 = d * d and a = |d|.
+-127 to 127), d2 = d * d and a = abs(d).
 
 Prediction
 ----------
@@ -662,14 +662,43 @@ handled at a time.
 Throughput
 ----------
 
-A track can issue again at the first slot after its update is written back, so
-each track issues at most once every P = II * ceil((L + 1) / II) cycles, where
-L is the loop length. With n ready tracks interleaved the block takes
-max(II, P / n) cycles per cluster. At six lanes, II = 5 and P is at most 40,
-so seven or more interleaved tracks sustain one cluster every five cycles
-(192 M clusters per second at 962 MHz), and one track alone gets one cluster
-every P cycles. Four lanes give one cluster every eight cycles, and eight lanes
-one every four.
+A track can issue again at the first slot that the scheduler can fill after its
+update is written back. The scheduler needs four cycles from the completion to
+the next issue (arbitration in two stages, the queue read and the registered
+issue), so each track issues at most once every P = II * ceil((L + 4) / II)
+cycles, where L = 31 is the loop length. With n ready tracks interleaved the
+block takes max(II, P / n) cycles per cluster.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - II
+     - P
+     - tracks for full rate
+     - clusters per second at 962 MHz
+   * - 4
+     - 8
+     - 40
+     - 5
+     - 120 M
+   * - 5
+     - 6
+     - 36
+     - 6
+     - 160 M
+   * - 6, 7
+     - 5
+     - 35
+     - 7
+     - 192 M
+   * - 8
+     - 4
+     - 36
+     - 9
+     - 240 M
+
+One track alone gets one cluster every P cycles.
 
 Track store and output
 ======================
@@ -974,8 +1003,81 @@ valid signals in the same cycle.
        access with chip_enable, and is unknown after a cycle without one; a
        write returns the old word
 
-Floorplan, power grid and bump map
-==================================
+Floorplan
+=========
 
-The floorplan, the power grid and their derivation are in the section
-Implementation of the Medora-TRF integration notes.
+The block is a strip under one bump row, between the cluster finder to the north
+and the track merger to the south. Units are placed west to east in the order of
+the data flow.
+
+The outline was derived from the first synthesis at four lanes. After the scan
+flip-flops are swapped in, the standard cells take 8,501 um2 and the twelve
+macros 7,326 um2. At 53% utilization that needs 29,862 um2 of core, and a 4:1
+rectangle of that area, rounded to whole sites (0.054 um) and rows (0.27 um), is
+6,400 sites by 320 rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+   * - core
+     - 345.6 x 86.4 um (29,860 um2)
+   * - die
+     - 347.76 x 88.56 um, a margin of four rows all round
+   * - utilization
+     - 53.0% after scan swap; placement and repair bring it to about 54%
+
+.. list-table:: Zones
+   :header-rows: 1
+
+   * - zone
+     - x (um)
+     - contents
+   * - front end
+     - 0 to 25
+     - unpacker and configuration; cluster pins on the north edge above it;
+       clock, reset and test pins on the west edge
+   * - map
+     - 25 to 125
+     - eight 256x32 banks along the south edge in mirrored pairs whose pin
+       edges face a shared channel; map fetch and interpolator above them
+   * - queue
+     - 125 to 175
+     - two 256x64 RAMs on the south edge, pins facing each other; queue
+       control and scheduler above
+   * - engine
+     - 175 to 345.6
+     - the two 64x256 track-store RAMs on the north edge, back to back with
+       pins facing out; lanes in the band below them; output register and
+       track pins on the south edge
+
+The zones were set from the unit areas of the first synthesis. The queue zone
+is 50 um wide, because the queue and the scheduler (1,270 um2 of cells) would
+fill 62% of the free area of a 40 um zone before scan. No zone may exceed 65%
+before scan and repair. Every macro is flush with the core edge and on the site
+grid, and rows are cut 1.08 um from its edges, so that each map channel keeps
+about 6 um of rows for hold buffers at the SRAM inputs.
+
+Power grid and bump map
+=======================
+
+Signals use M1 to M7, and M8 and M9 carry power only. The grid has M1 and M2
+rails along the rows, M5 and M6 straps, thin M7 straps, and wide M8 (along the
+strip) and M9 (across it) straps. The widths and pitches are set in the flow's
+power-grid settings and derived in the run record of the IR estimate.
+
+The package places one bump row along the block's centre line, VDD and VSS
+alternating on a 50 um pitch, so each rail has a bump every 100 um. The block
+does not fix the phase of that row along the strip, because the same layout is
+used 36 times and the package decides where the row falls. The grid is therefore
+sized for the worst phase of each rail, where the east or west end of the strip
+lies up to 100 um from the nearest bump of that rail, and the IR analysis is run
+at that phase.
+
+The static drop must stay within 3% per rail at 1.25 times the power-virus
+power, which is 2.4% (16.8 mV at 0.7 V) at the workload's own power, because
+static drop is linear in current. The limit covers the block's grid from the
+bump pads down. The drop in the package and in the bumps is the chip's share.
+SRAM power for the analysis is 1.5 mW per 256x32, 2.0 mW per 256x64 and 3.0 mW
+per 64x256, at one access a cycle.
