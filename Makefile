@@ -29,7 +29,7 @@ define run_stage
 endef
 
 .PHONY: synth floorplan pdn scan_swap place_global scan_stitch place_detail ci-flow flow-checks \
-	check-floorplan check-floorplan-fails early eqcheck outline versions clean FORCE
+	check-floorplan check-floorplan-fails early equivalence outline versions clean ci ci-signoff FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(BUILD)/floorplan/floorplan.odb
@@ -120,10 +120,10 @@ early: $(BUILD)/$(EARLY_STAGE)/$(EARLY_STAGE).odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/$(EARLY_STAGE)/$(EARLY_STAGE).def
 
 # equivalence of a stage's netlist with the RTL, with scan held off
-EQ := $(BUILD)/eqcheck
+EQ := $(BUILD)/equivalence
 comma := ,
 EQ_LIBS = $(subst ' ','$(comma) ',$(patsubst %,'%',$(SS_LIBS)))
-eqcheck: $(BUILD)/$(PROOF_STAGE)/$(PROOF_STAGE).odb $(SYNTH_NETLIST)
+equivalence: $(BUILD)/$(PROOF_STAGE)/$(PROOF_STAGE).odb $(SYNTH_NETLIST)
 	@rm -rf $(EQ) && mkdir -p $(EQ)/in
 	$(EQUIV_REF) $(addprefix --lib ,$(SS_LIBS)) -o $(EQ)/in/ref.v --findings $(EQ)/in/ref.found $(RTL_FILES) > $(EQ)/ref.log 2>&1
 	INPUT_DB=$< NETLIST=$(EQ)/in/netlist.v $(PNR) flow/proof_netlist.tcl > $(EQ)/netlist.log 2>&1
@@ -133,6 +133,19 @@ eqcheck: $(BUILD)/$(PROOF_STAGE)/$(PROOF_STAGE).odb $(SYNTH_NETLIST)
 
 outline: $(BUILD)/scan_swap/scan_swap.odb
 	INPUT_DB=$< $(PNR) flow/outline.tcl | tail -n 4
+
+# continuous integration: sign-off of the sources, the flow through scan stitching, its
+# checks, the early sign-off on the placed design and the proof of its netlist
+CI_CHECKS ?= lock,design,bench
+
+ci-signoff:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(THREADS) --out $(BUILD)/ci
+
+ci: ci-signoff
+	$(MAKE) ci-flow check-floorplan-fails CHECK_STAGE=scan_stitch
+	$(MAKE) early EARLY_STAGE=scan_stitch
+	$(MAKE) equivalence PROOF_STAGE=scan_stitch
+	@echo "ci: 5 passed, 0 failed"
 
 versions:
 	@$(VERSIONS)
