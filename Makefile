@@ -136,7 +136,7 @@ outline: $(BUILD)/scan_swap/scan_swap.odb
 
 # continuous integration: sign-off of the sources, the flow through scan stitching, its
 # checks, the early sign-off on the placed design and the proof of its netlist
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants
 
 ci-signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(THREADS) --out $(BUILD)/ci

@@ -1,0 +1,42 @@
+====
+Runs
+====
+
+Every run that decided something, newest last. Slacks are at SS for setup and
+at FF for hold, in ps; area is standard cells plus macros. Placement runs use
+ideal clocks, so their hold figures are provisional until the clock tree is
+built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - first synthesis
+     - ``c9a13f9``
+     - synthesis, LANES 4 to 8
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 14,758 at LANES = 4
+     - first_synthesis.rst
+   * - placement 1
+     - ``82ad248``
+     - detailed placement and repair
+     - +18.8
+     - 0
+     - +10.1
+     - not routed
+     - not routed
+     - 16,210
+     - placement_1.rst
