@@ -13,4 +13,9 @@ EQUIV_REF = $(SYNTH_TOOL) ref --top $(TOP) -G LANES=$(LANES) --remove-port scan_
 EQUIV = $(EQUIV_TOOL) --config
 EQUIV_JOB = tools/eqcheck_job.yaml.in
 
-VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; $(EQUIV_TOOL) --version
+VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; $(EQUIV_TOOL) --version; $(SIM_TOOL) --version
+
+# four-state simulation of a file list at its top, cells and macros without timing
+SIM_TOOL ?= poppy
+SIM_SEED ?= 1
+SIM_RUN = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(SIM_SEED) -nospecify --threads $(THREADS) --build-threads $(THREADS)
