@@ -29,7 +29,8 @@ define run_stage
 endef
 
 .PHONY: synth floorplan pdn scan_swap place_global scan_stitch place_detail ci-flow flow-checks \
-	check-floorplan check-floorplan-fails early equivalence outline versions clean ci ci-signoff FORCE
+	check-floorplan check-floorplan-fails scan-shift scan-shift-fails reset-sim \
+	reset-sim-fails early equivalence outline versions clean ci ci-signoff FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(BUILD)/floorplan/floorplan.odb
@@ -115,6 +116,88 @@ check-floorplan-fails: $(CHECK_DB)
 	  echo "floorplan check passed a turned map bank"; exit 1; fi
 	@grep -q '^FAIL  map banks .* is N, not FN' $(BUILD)/checks/turned_bank.log
 	@echo "floorplan check: fails on a turned map bank, as it must"
+
+# shift and reset simulation, on the RTL and on a stage's netlist with the kit's cell models
+SIM_STAGE ?= scan_stitch
+SIM_DIR = $(BUILD)/simulation
+SIM_DB = $(BUILD)/$(SIM_STAGE)/$(SIM_STAGE).odb
+SIM_NETLIST = $(BUILD)/$(SIM_STAGE)/$(SIM_STAGE).v
+SCAN_REPORT = $(BUILD)/scan_stitch/scan_chains.txt
+KIT_VERILOG = $(FLOW_HOME)/platforms/asap7/verilog
+MACRO_MODELS = $(KIT_VERILOG)/fakeram7_256x32.v $(KIT_VERILOG)/fakeram_256x64.v tb/macros/fakeram7_64x256.v
+RTL_CELLS := ICGx1_ASAP7_75t_L DFFASRHQNx1_ASAP7_75t_L INVx1_ASAP7_75t_L AO22x1_ASAP7_75t_L
+CELL_MODELS = python3 flow/checks/cell_models.py --kit $(KIT_VERILOG)/stdcell
+CROSSED_CHAINS := 3:100 9:400
+BROKEN_RESET := ready_register
+
+# file list for a shift run of a netlist: $(call scan_files,NETLIST,PREFIX)
+define scan_files
+	@$(CELL_MODELS) --netlist $(1) -o $(2)_cells.v > /dev/null
+	@python3 flow/checks/scan_chains.py $(1) $(SCAN_REPORT) -o $(2)_plan.sv
+	@printf '%s\n' $(2)_cells.v $(MACRO_MODELS) $(1) $(2)_plan.sv flow/checks/scan_shift_tb.sv > $(2).f
+endef
+
+# runs a file list at a bench's top and prints its report, leaving the exit code in status:
+# $(call simulate,LIST,TOP,LOG)
+define simulate
+start=$$(date +%s); status=0; \
+	$(call SIM_RUN,$(1),$(2)) > $(3) 2>&1 || status=$$?; \
+	grep -v ' in fakeram' $(3) | tail -n 30; \
+	echo "$(notdir $(basename $(3))): $$(( $$(date +%s) - start )) s"
+endef
+
+scan-shift: $(SIM_DB)
+	@mkdir -p $(SIM_DIR)
+	$(call scan_files,$(SIM_NETLIST),$(SIM_DIR)/scan_shift)
+	@$(call simulate,$(SIM_DIR)/scan_shift.f,scan_shift_tb,$(SIM_DIR)/scan_shift.log); \
+	exit $$status
+
+# the shift check must fail on a copy of the netlist with the scan inputs of two flops of
+# chains 3 and 9 swapped
+scan-shift-fails: $(SIM_DB)
+	@mkdir -p $(SIM_DIR)
+	@python3 flow/checks/swap_scan_inputs.py $(SIM_NETLIST) $(SCAN_REPORT) $(CROSSED_CHAINS) \
+	  -o $(SIM_DIR)/crossed_chains.v
+	$(call scan_files,$(SIM_DIR)/crossed_chains.v,$(SIM_DIR)/crossed_chains)
+	@if $(call SIM_RUN,$(SIM_DIR)/crossed_chains.f,scan_shift_tb) > $(SIM_DIR)/crossed_chains.log 2>&1; then \
+	  echo "scan shift passed two crossed chains"; exit 1; fi
+	@grep -v ' in fakeram' $(SIM_DIR)/crossed_chains.log | grep -E '^ *(chain|[0-9]+ ) ' | grep -E 'chain|FAIL'
+	@grep -q '^scan shift: 14 passed, 2 failed' $(SIM_DIR)/crossed_chains.log
+	@test $$(grep -cE '^ *(3|9) .*FAIL$$' $(SIM_DIR)/crossed_chains.log) -eq 2
+	@echo "scan shift: fails on chains 3 and 9 crossed, as it must"
+
+reset-sim: $(SIM_DB)
+	@mkdir -p $(SIM_DIR)
+	@$(CELL_MODELS) $(addprefix --cell ,$(RTL_CELLS)) -o $(SIM_DIR)/reset_rtl_cells.v > /dev/null
+	@printf '%s\n' $(SIM_DIR)/reset_rtl_cells.v $(MACRO_MODELS) $(RTL_FILES) flow/checks/reset_tb.sv \
+	  > $(SIM_DIR)/reset_rtl.f
+	@$(CELL_MODELS) --netlist $(SIM_NETLIST) -o $(SIM_DIR)/reset_netlist_cells.v > /dev/null
+	@printf '%s\n' $(SIM_DIR)/reset_netlist_cells.v $(MACRO_MODELS) $(SIM_NETLIST) flow/checks/reset_tb.sv \
+	  > $(SIM_DIR)/reset_netlist.f
+	@failed=0; echo "reset, RTL:"; \
+	$(call simulate,$(SIM_DIR)/reset_rtl.f,reset_tb,$(SIM_DIR)/reset_rtl.log); \
+	test $$status -eq 0 || failed=1; \
+	echo "reset, $(SIM_STAGE) netlist with scan off:"; \
+	$(call simulate,$(SIM_DIR)/reset_netlist.f,reset_tb,$(SIM_DIR)/reset_netlist.log); \
+	test $$status -eq 0 || failed=1; \
+	exit $$failed
+
+# the reset check must fail on a copy of the RTL in which the input register's ready bit
+# keeps its value through a reset
+reset-sim-fails:
+	@rm -rf $(SIM_DIR)/broken_reset && mkdir -p $(SIM_DIR)/broken_reset
+	@cp $(RTL_FILES) $(SIM_DIR)/broken_reset/
+	@sed -i "/^ *$(BROKEN_RESET) <= 1'b0;/d" $(SIM_DIR)/broken_reset/packet_unpacker.v
+	@! cmp -s rtl/packet_unpacker.v $(SIM_DIR)/broken_reset/packet_unpacker.v
+	@$(CELL_MODELS) $(addprefix --cell ,$(RTL_CELLS)) -o $(SIM_DIR)/broken_reset_cells.v > /dev/null
+	@printf '%s\n' $(SIM_DIR)/broken_reset_cells.v $(MACRO_MODELS) \
+	  $(addprefix $(SIM_DIR)/broken_reset/,$(notdir $(RTL_FILES))) flow/checks/reset_tb.sv \
+	  > $(SIM_DIR)/broken_reset.f
+	@if $(call SIM_RUN,$(SIM_DIR)/broken_reset.f,reset_tb) > $(SIM_DIR)/broken_reset.log 2>&1; then \
+	  echo "reset check passed a ready bit left out of the reset"; exit 1; fi
+	@grep -v ' in fakeram' $(SIM_DIR)/broken_reset.log | grep -E '^ *(output|cluster_ready|cycle) '
+	@grep -qE '^ *cluster_ready +[1-9][0-9]* .*FAIL$$' $(SIM_DIR)/broken_reset.log
+	@echo "reset check: fails on the ready bit left out of the reset, as it must"
 
 early: $(BUILD)/$(EARLY_STAGE)/$(EARLY_STAGE).odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/$(EARLY_STAGE)/$(EARLY_STAGE).def
