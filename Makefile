@@ -130,6 +130,12 @@ CELL_MODELS = python3 flow/checks/cell_models.py --kit $(KIT_VERILOG)/stdcell
 CROSSED_CHAINS := 3:100 9:400
 BROKEN_RESET := ready_register
 
+# a stage that writes no netlist gets one from its database
+$(SIM_NETLIST): $(SIM_DB)
+	@mkdir -p $(SIM_DIR)
+	INPUT_DB=$< NETLIST=$@ $(PNR) flow/checks/write_netlist.tcl > $(SIM_DIR)/write_netlist.log 2>&1 \
+	  || { tail -n 20 $(SIM_DIR)/write_netlist.log; exit 1; }
+
 # file list for a shift run of a netlist: $(call scan_files,NETLIST,PREFIX)
 define scan_files
 	@$(CELL_MODELS) --netlist $(1) -o $(2)_cells.v > /dev/null
@@ -146,7 +152,7 @@ start=$$(date +%s); status=0; \
 	echo "$(notdir $(basename $(3))): $$(( $$(date +%s) - start )) s"
 endef
 
-scan-shift: $(SIM_DB)
+scan-shift: $(SIM_NETLIST)
 	@mkdir -p $(SIM_DIR)
 	$(call scan_files,$(SIM_NETLIST),$(SIM_DIR)/scan_shift)
 	@$(call simulate,$(SIM_DIR)/scan_shift.f,scan_shift_tb,$(SIM_DIR)/scan_shift.log); \
@@ -154,7 +160,7 @@ scan-shift: $(SIM_DB)
 
 # the shift check must fail on a copy of the netlist with the scan inputs of two flops of
 # chains 3 and 9 swapped
-scan-shift-fails: $(SIM_DB)
+scan-shift-fails: $(SIM_NETLIST)
 	@mkdir -p $(SIM_DIR)
 	@python3 flow/checks/swap_scan_inputs.py $(SIM_NETLIST) $(SCAN_REPORT) $(CROSSED_CHAINS) \
 	  -o $(SIM_DIR)/crossed_chains.v
@@ -166,7 +172,7 @@ scan-shift-fails: $(SIM_DB)
 	@test $$(grep -cE '^ *(3|9) .*FAIL$$' $(SIM_DIR)/crossed_chains.log) -eq 2
 	@echo "scan shift: fails on chains 3 and 9 crossed, as it must"
 
-reset-sim: $(SIM_DB)
+reset-sim: $(SIM_NETLIST)
 	@mkdir -p $(SIM_DIR)
 	@$(CELL_MODELS) $(addprefix --cell ,$(RTL_CELLS)) -o $(SIM_DIR)/reset_rtl_cells.v > /dev/null
 	@printf '%s\n' $(SIM_DIR)/reset_rtl_cells.v $(MACRO_MODELS) $(RTL_FILES) flow/checks/reset_tb.sv \
