@@ -2,7 +2,7 @@
 DFT checks
 ==========
 
-The scan shift and reset simulations ran at commit ``a9e8a59``, on netlists that the flow
+The scan shift and reset simulations ran at commit ``443ca26``, on netlists that the flow
 built at the same commit on two threads: the stitched netlist (68,618 cells, 10,779 scan
 flops) and the netlist after detailed placement and repair (68,124 cells). Both runs use the
 kit's cell models, renamed to the LVT and SLVT flavours at run time, in four states and
