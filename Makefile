@@ -232,9 +232,10 @@ ci-signoff:
 
 ci: ci-signoff
 	$(MAKE) ci-flow check-floorplan-fails CHECK_STAGE=scan_stitch
+	$(MAKE) scan-shift scan-shift-fails reset-sim reset-sim-fails SIM_STAGE=scan_stitch
 	$(MAKE) early EARLY_STAGE=scan_stitch
 	$(MAKE) equivalence PROOF_STAGE=scan_stitch
-	@echo "ci: 5 passed, 0 failed"
+	@echo "ci: 9 passed, 0 failed"
 
 versions:
 	@$(VERSIONS)

@@ -49,6 +49,9 @@ if {$count < $scan_chains} {
   error "only $count scan flops for $scan_chains chains"
 }
 
+set gate_master [[ord::get_db] findMaster $scan_out_gate]
+set test_mode_net [port_net test_mode]
+
 # chain N takes the Nth band of flops from the south, runs east along the band's upper
 # half and comes back west along its lower half, so that both ends lie on the west edge
 set report [open $out/scan_chains.txt w]
@@ -68,17 +71,33 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     puts $report "$chain [$inst getName]"
   }
 
-  # scan_out is tied low in the RTL; hand the port to the end of the chain
+  # scan_out is tied low in the RTL. The chain end reaches the port through an
+  # AND with test_mode, because the last flop of a chain may be a data register
+  # without reset, which would leave the port unknown after a reset in func mode.
   set bterm [$block findBTerm "scan_out\[$chain\]"]
   set tie_net [$bterm getNet]
   $bterm disconnect
-  $bterm connect $previous
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+  set end_flop [lindex [lindex $lower end] 0]
+  lassign [$end_flop getLocation] gate_x gate_y
+  $gate setLocation $gate_x $gate_y
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $test_mode_net
+  set out_net [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm Y] connect $out_net
+  $bterm connect $out_net
   if {$tie_net ne "NULL"} {
     remove_unread $tie_net
   }
   puts "scan chain $chain: [llength $band] flops"
 }
 close $report
+
+# supplies of the scan-out gates
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
 
 # legal sites now, so that the stitched design can be checked as placed
 detailed_placement

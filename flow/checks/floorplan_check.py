@@ -329,7 +329,9 @@ def main():
                 return ("flop", inst)
         if depth < 8:
             for inst, pin in loads.get(net, []):
-                if inst in cells and re.match(r"(BUF|HB|INV)", cells[inst][0]) and pin == "A":
+                passes = re.match(r"(BUF|HB|INV)", cells[inst][0]) if inst in cells else None
+                gate = inst.startswith("scan_out_gate_") and inst in cells and cells[inst][0].startswith("AND2")
+                if (passes or gate) and pin == "A":
                     found = follow(net_of.get((inst, "Y")), depth + 1)
                     if found:
                         return found

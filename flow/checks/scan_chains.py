@@ -35,6 +35,8 @@ def read_netlist(path):
             source = pins.get("SI")
         elif re.match(r"(INV|BUF|HB)", cell):
             source = pins.get("A")
+        elif cell.startswith("AND2") and name.startswith("scan_out_gate_"):
+            source = pins.get("A")
         else:
             source = None
         for pin in OUTPUTS:
