@@ -207,3 +207,32 @@ Run times
 
 Each includes writing the cell models and the chain plan; the simulations alone took 3 s or
 less.
+
+Fix of the reset failure
+========================
+
+The six unknown ``scan_out`` bits came from chains that end on data registers
+without reset (map corner words and queue seed slots). Scan stitching now
+drives each ``scan_out`` through an AND with ``test_mode`` (``scan_out_gate_N``),
+so the port is 0 in functional mode, as in the RTL, and passes the chain in
+shift mode. The chain traces of the floorplan check and of the shift simulation
+pass through these gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target, stitched netlist
+     - before the gates
+     - with the gates
+   * - ``reset-sim``
+     - fail, ``scan_out`` unknown on chains 0, 1, 3, 13, 14, 15
+     - pass, no control output unknown in 402 cycles
+   * - ``scan-shift``
+     - 16 chains pass
+     - 16 chains pass
+   * - equivalence with the RTL, scan held off
+     - equivalent
+     - equivalent
+
+Both simulations now run in CI on the stitched netlist, with their fail
+demonstrations.
