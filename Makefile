@@ -5,6 +5,7 @@ BUILD := build/$(TOP)
 SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+PYTHON_EXE ?= python3
 
 include flow/settings.mk
 include tools/tools.mk
@@ -28,7 +29,8 @@ define run_stage
 	echo "$(1): $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: synth floorplan pdn scan_swap place_global scan_stitch place_detail ci-flow flow-checks \
+.PHONY: synth floorplan pdn scan_swap place_global scan_stitch place_detail cts route_global route_detail gds \
+	clock-check ci-flow flow-checks \
 	check-floorplan check-floorplan-fails scan-shift scan-shift-fails reset-sim \
 	reset-sim-fails early equivalence outline versions clean ci ci-signoff FORCE
 
@@ -39,6 +41,10 @@ scan_swap: $(BUILD)/scan_swap/scan_swap.odb
 place_global: $(BUILD)/place_global/place_global.odb
 scan_stitch: $(BUILD)/scan_stitch/scan_stitch.odb
 place_detail: $(BUILD)/place_detail/place_detail.odb
+cts: $(BUILD)/cts/cts.odb
+route_global: $(BUILD)/route_global/route_global.odb
+route_detail: $(BUILD)/route_detail/route_detail.odb
+gds: $(BUILD)/final/$(TOP).gds
 
 # each stage is redone when the hash of its inputs changes, whatever their dates
 $(BUILD)/synth/inputs.sha: FORCE
@@ -87,6 +93,41 @@ $(BUILD)/place_detail/inputs.sha: $(BUILD)/scan_stitch/scan_stitch.odb FORCE
 
 $(BUILD)/place_detail/place_detail.odb: $(BUILD)/place_detail/inputs.sha
 	$(call run_stage,place_detail,INPUT_DB=$(BUILD)/scan_stitch/scan_stitch.odb FLOW_SDC=$(FLOW_SDC))
+
+$(BUILD)/cts/inputs.sha: $(BUILD)/place_detail/place_detail.odb FORCE
+	@sha256sum $< flow/cts.tcl $(OPEN_STAGE) flow/settings/repair.tcl flow/settings/cts.tcl | $(STAMP) $@
+
+$(BUILD)/cts/cts.odb: $(BUILD)/cts/inputs.sha
+	$(call run_stage,cts,INPUT_DB=$(BUILD)/place_detail/place_detail.odb FLOW_SDC=$(FLOW_SDC))
+
+$(BUILD)/route_global/inputs.sha: $(BUILD)/cts/cts.odb FORCE
+	@sha256sum $< flow/route_global.tcl $(OPEN_STAGE) flow/settings/repair.tcl flow/settings/route.tcl | $(STAMP) $@
+
+$(BUILD)/route_global/route_global.odb: $(BUILD)/route_global/inputs.sha
+	$(call run_stage,route_global,INPUT_DB=$(BUILD)/cts/cts.odb FLOW_SDC=$(FLOW_SDC))
+
+$(BUILD)/route_detail/inputs.sha: $(BUILD)/route_global/route_global.odb FORCE
+	@sha256sum $< flow/route_detail.tcl $(OPEN_STAGE) flow/settings/route.tcl | $(STAMP) $@
+
+$(BUILD)/route_detail/route_detail.odb: $(BUILD)/route_detail/inputs.sha
+	$(call run_stage,route_detail,INPUT_DB=$(BUILD)/route_global/route_global.odb FLOW_SDC=$(FLOW_SDC))
+
+# the routed DEF and its GDS, where the sign-off configuration looks for them
+$(BUILD)/final/$(TOP).gds: $(BUILD)/route_detail/route_detail.odb flow/gds.py
+	@mkdir -p $(@D)
+	cp $(BUILD)/route_detail/route_detail.def $(BUILD)/final/$(TOP).def
+	$(PYTHON_EXE) flow/gds.py $(BUILD)/final/$(TOP).def $@ > $(BUILD)/final/gds.log 2>&1 || { tail -n 20 $(BUILD)/final/gds.log; exit 1; }
+
+# skew, insertion delay, clock pin slew and port registers of a stage with a tree
+CLOCK_STAGE ?= cts
+CLOCK_PARASITICS ?= placement
+clock-check: $(BUILD)/$(CLOCK_STAGE)/$(CLOCK_STAGE).odb
+	@mkdir -p $(BUILD)/checks
+	@status=0; for corner in ss tt; do \
+	  CHECK_CORNER=$$corner CHECK_PARASITICS=$(CLOCK_PARASITICS) INPUT_DB=$< FLOW_SDC=$(FLOW_SDC) \
+	    $(PNR) flow/checks/clock_check.tcl > $(BUILD)/checks/clock_$$corner.log 2>&1 || status=1; \
+	  sed -n '/^clock check/,$$p' $(BUILD)/checks/clock_$$corner.log; \
+	done; exit $$status
 
 # checks on a placed stage: constraints in every mode, macros, supplies, floorplan and scan
 CHECK_DB = $(BUILD)/$(CHECK_STAGE)/$(CHECK_STAGE).odb
