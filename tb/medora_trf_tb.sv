@@ -756,6 +756,17 @@ module medora_trf_tb;
     wait_safe();
     tx_depth = 24;
 
+    // every queue one entry short of a seed, beside an idle queue
+    ready_percent = 100;
+    for (int pass = 0; pass < 2; pass++)
+      for (int n = pass; n < 64; n += 2) begin
+        start_track(n, 9);
+        emit(n, 8);
+        reseed(slot_of(n), 1);
+      end
+    finish_tracks();
+    wait_safe();
+
     // full again, then drained by a toggling merger
     ready_percent = 0;
     traffic(20, 20);
@@ -1016,6 +1027,7 @@ module medora_trf_tb;
   endtask
 
   // sustained workload
+  // three map writes a cluster fill the bank cycles that two lookups leave at an II of 5
   int map_writes_per_cluster = 3;
   bit volatile_node[2048];
   longint starved = 0;
@@ -1061,6 +1073,7 @@ module medora_trf_tb;
   task automatic test_workload();
     longint clusters0, cycle0;
     real figure;
+    realtime window_from_ns, window_to_ns;
     max_skip = 0;
     reverse_percent = 0;
     length_low = 20;
@@ -1071,11 +1084,13 @@ module medora_trf_tb;
       workload_stream(12);
       begin
         while (clusters_accepted < 300) @(posedge clk);
-        cycles(1000);
+        cycles(600);
         clusters0 = clusters_accepted;
         cycle0 = cycle;
         measuring = 1;
-        cycles(3000);
+        window_from_ns = $realtime;
+        cycles(20000);
+        window_to_ns = $realtime;
         measuring = 0;
         figure = real'(cycle - cycle0) / real'(clusters_accepted - clusters0);
         stop_traffic = 1;
@@ -1084,6 +1099,8 @@ module medora_trf_tb;
     finish_tracks();
     if (starved != 0) fail($sformatf("input idle for %0d cycles of the measurement", starved));
     $display("FIGURE cycles_per_cluster %0.2f", figure);
+    $display("FIGURE workload_from_ns %0.0f", window_from_ns);
+    $display("FIGURE workload_to_ns %0.0f", window_to_ns);
     wait_safe();
     foreach (volatile_node[i])
       if (volatile_node[i] && model.touched[i])
