@@ -45,9 +45,12 @@ The test command, run by CI on every landing:
 
     make ci
 
-It runs the sign-off command on the sources (`lock`, `design`, `bench`), the flow through
-scan stitching with the constraint, macro, supply, floorplan and scan checks, the early
-sign-off on the placed DEF, and the equivalence proof of the placed netlist.
+It runs the sign-off command on the sources (`lock`, `design`, `bench`, `mutants`), the
+flow through scan stitching with the constraint, macro, supply, floorplan and scan checks,
+the scan shift simulation through all 16 chains and the four-state reset simulation (each
+with its fail demonstration), the early sign-off on the placed DEF in both modes, and the
+equivalence proof of the placed netlist. It took 7 minutes on six threads before mutants
+joined; mutants add about 6.
 
 Stages one by one: `make synth floorplan pdn scan_swap place_global scan_stitch
 place_detail`, each with a saved database under `build/medora_trf/`. A stage is redone
