@@ -142,6 +142,14 @@ foreach iterm $sram_pins {
   puts "[[$iterm getInst] getName] beside [[$nearest getInst] getName], [format %.1f [expr {$best / double($dbu)}]] um away"
   incr index
 }
+
+# the reset input's budget counts from the mean clock arrival, which leaves no room for
+# 60 um of wire, so its first flop moves beside the pin
+set reset_pin [$block findBTerm $reset_port]
+set pin_box [$reset_pin getBBox]
+foreach iterm [[$reset_pin getNet] getITerms] {
+  [$iterm getInst] setLocation [expr {[$core xMin]}] [expr {[$pin_box yMin]}]
+}
 detailed_placement
 repair_clock_tree -max_skew $clock_max_skew -max_slew $clock_tree_slew
 

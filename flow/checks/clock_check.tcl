@@ -17,7 +17,11 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 source $rc_script
 set_wire_rc -clock -layer M5
-estimate_parasitics -$::env(CHECK_PARASITICS)
+if {$::env(CHECK_PARASITICS) eq "extracted"} {
+  extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
+} else {
+  estimate_parasitics -$::env(CHECK_PARASITICS)
+}
 
 # latency of each register's rising edge, midway between early and late
 proc latency {pin} {

@@ -8,6 +8,7 @@ set trunk_rule clock_trunk
 # tree below the taps, in LVT buffers
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set sram_clock_pin clk
+set reset_port rst_n
 set sram_clock_buffer BUFx4f_ASAP7_75t_L
 
 # slew aimed at on the register clock pins at SS, which leaves the specification's limit
