@@ -171,8 +171,13 @@ package trf_model_pkg;
     int lookups;
 
     function new();
-      foreach (node[i]) node[i] = '0;
       reset();
+      foreach (node[i]) node[i] = '0;
+      foreach (track[i]) track[i] = seed_state(0, 0, 0, 0, 0, 0);
+      clear_touched();
+      updates = 0;
+      outliers = 0;
+      lookups = 0;
     endfunction
 
     function void reset();

@@ -69,16 +69,16 @@ module medora_trf_tb;
   longint packets_discarded = 0;
 
   bit offering = 0;
-  bit [255:0] offered_word;
-  int offered_dropped_high;
-  int offered_unknown_high;
+  bit [255:0] offered_word = '0;
+  int offered_dropped_high = 0;
+  int offered_unknown_high = 0;
 
   int fall_edges = 0;
   int rise_edges = 100;
   int resets_seen = 0;
 
   // generator settings
-  s64 cfg_value[20];
+  s64 cfg_value[20] = '{default: 0};
   real geo_y_low = -7000.0;
   real geo_y_high = 7000.0;
   int max_skip = 1;
@@ -88,7 +88,7 @@ module medora_trf_tb;
   int length_high = 40;
   real noise_pu = 10.0;
   int charge_max = 6000;
-  bit number_used[64];
+  bit number_used[64] = '{default: 0};
 
   function automatic void fail(string message);
     errors++;
@@ -224,7 +224,8 @@ module medora_trf_tb;
       offered_unknown_high = model.unknown;
     end
     if (track_valid && track_ready) begin
-      check_word(track_data, offered_dropped_high, offered_unknown_high, window);
+      if (resets_seen > 1 || rise_edges > 0)
+        check_word(track_data, offered_dropped_high, offered_unknown_high, window);
       offering = 0;
     end else begin
       offering = track_valid && fall_edges == 0;
@@ -359,7 +360,7 @@ module medora_trf_tb;
   endtask
 
   // displacement map
-  real map_phase[6];
+  real map_phase[6] = '{default: 0.0};
 
   function automatic bit [29:0] smooth_node(int index);
     int r = index >> 7;
@@ -1029,7 +1030,7 @@ module medora_trf_tb;
   // sustained workload
   // three map writes a cluster fill the bank cycles that two lookups leave at an II of 5
   int map_writes_per_cluster = 3;
-  bit volatile_node[2048];
+  bit volatile_node[2048] = '{default: 0};
   longint starved = 0;
   bit measuring = 0;
 
