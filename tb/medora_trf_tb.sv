@@ -181,6 +181,8 @@ module medora_trf_tb;
     end
 
     // reset
+    // words taken between the fall of rst_n and the synchronized reset are real transfers, so
+    // the words pending at the fall stay acceptable for three edges
     if (!rst_n) begin
       if (fall_edges == 0) begin
         $display("reset %0d at cycle %0d: %0d words pending, %0d packets queued", resets_seen + 1,
@@ -218,6 +220,7 @@ module medora_trf_tb;
                      offered_word, track_valid, track_data));
       offering = 0;
     end
+    // the counts are bounded by those at the closing packet and those at the first offer
     if (track_valid && !offering) begin
       offered_word = track_data;
       offered_dropped_high = model.dropped;
@@ -976,6 +979,8 @@ module medora_trf_tb;
     active.delete();
     foreach (number_used[i]) number_used[i] = 0;
     gen.reset();
+    // registers 5 to 19 are read at issue, so they are written again only once the tracks
+    // that the stale stream opened are closed and out
     for (int n = 0; n < 64; n++)
       if (model.open[n]) push(stray_cluster(n) | (128'd1 << 118));
     wait_safe();
