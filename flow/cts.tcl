@@ -131,7 +131,7 @@ foreach iterm $sram_pins {
     }
   }
   set parent [[[$nearest getInst] findITerm A] getNet]
-  set inst [odb::dbInst_create $block [$db findMaster $sram_clock_buffer] clock_sram_$index]
+  set inst [odb::dbInst_create $block [$db findMaster $sram_clock_buffer] clock_sram_buffer_$index]
   $inst setLocation [expr {round($x)}] [expr {round($y)}]
   $inst setPlacementStatus PLACED
   set net [odb::dbNet_create $block clock_sram_$index]
