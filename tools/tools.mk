@@ -19,3 +19,6 @@ VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; $(EQUIV_TOOL) --versio
 SIM_TOOL ?= poppy
 SIM_SEED ?= 1
 SIM_RUN = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(SIM_SEED) -nospecify --threads $(THREADS) --build-threads $(THREADS)
+
+# two-state build of a bench, which takes Verilator's options
+VERILATE = $(SIM_TOOL) verilate
