@@ -32,7 +32,7 @@ endef
 .PHONY: synth floorplan pdn scan_swap place_global scan_stitch place_detail cts route_global route_detail gds \
 	clock-check ci-flow flow-checks \
 	check-floorplan check-floorplan-fails scan-shift scan-shift-fails reset-sim \
-	reset-sim-fails early equivalence outline versions clean ci ci-signoff FORCE
+	reset-sim-fails ir-estimate early equivalence outline versions clean ci ci-signoff FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(BUILD)/floorplan/floorplan.odb
@@ -245,6 +245,33 @@ reset-sim-fails:
 	@grep -v ' in fakeram' $(SIM_DIR)/broken_reset.log | grep -E '^ *(output|cluster_ready|cycle) '
 	@grep -qE '^ *cluster_ready +[1-9][0-9]* .*FAIL$$' $(SIM_DIR)/broken_reset.log
 	@echo "reset check: fails on the ready bit left out of the reset, as it must"
+
+# static IR drop of a placed stage at every bump phase: the bench's workload runs on the
+# stage's netlist for the activity, then the grid is solved with the bumps as sources
+IR_STAGE ?= place_detail
+IR_DIR ?= build/ir
+IR_DB = $(BUILD)/$(IR_STAGE)/$(IR_STAGE).odb
+IR_NETLIST = $(BUILD)/$(IR_STAGE)/$(IR_STAGE).v
+BENCH_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON))
+
+$(IR_DIR)/workload.vcd: $(IR_DB) flow/ir/power_window.sv flow/ir/sim_models.v $(BENCH_FILES)
+	@mkdir -p $(IR_DIR)
+	@$(CELL_MODELS) --netlist $(IR_NETLIST) -o $(IR_DIR)/cells.v > /dev/null
+	$(VERILATE) --binary --timing --trace-vcd -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  --timescale 1ns/1ps --top-module power_window --Mdir $(IR_DIR)/bench -o workload \
+	  $(IR_DIR)/cells.v flow/ir/sim_models.v tb/macros/fakeram7_64x256.v $(IR_NETLIST) $(BENCH_FILES) \
+	  flow/ir/power_window.sv > $(IR_DIR)/bench.log 2>&1 || { grep -m 20 Error $(IR_DIR)/bench.log; exit 1; }
+	$(IR_DIR)/bench/workload +test=workload +vcd=$@ > $(IR_DIR)/workload.log 2>&1
+	@! grep -m 10 ERROR $(IR_DIR)/workload.log
+	@grep 'power window' $(IR_DIR)/workload.log
+
+ir-estimate: $(IR_DIR)/workload.vcd
+	IR_DIR=$(IR_DIR) INPUT_DB=$(IR_DB) POWER_SDC=constraints/func.sdc ACTIVITY=$< \
+	  ACTIVITY_SCOPE=power_window/bench/dut $(PNR) flow/ir_estimate.tcl > $(IR_DIR)/ir_estimate.log 2>&1 \
+	  || { tail -n 40 $(IR_DIR)/ir_estimate.log; exit 1; }
+	python3 flow/ir/ir_map.py $(IR_DIR) $(IR_DIR)/ir_map.png
+	@grep -v 'feed points' $(IR_DIR)/ir_summary.txt
+	@! grep -qE 'misses|no bump' $(IR_DIR)/ir_summary.txt
 
 early: $(BUILD)/$(EARLY_STAGE)/$(EARLY_STAGE).odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/$(EARLY_STAGE)/$(EARLY_STAGE).def
