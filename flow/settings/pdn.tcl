@@ -2,12 +2,21 @@
 set rail_width 0.018
 
 # straps: layer, width, spacing, pitch, offset (um)
+# M8 and M9 are as wide and as close as the rules let them be (2 um at most, 1 um apart), so
+# that a 16 um bump covers two or three straps of its rail at any phase along the row
 set straps {
   M5 0.12 0.072 2.16 1.50
   M6 0.288 0.096 4.32 1.504
-  M7 0.288 0.096 10.8 2.0
-  M8 1.6 2.0 12.0 2.4
-  M9 1.6 2.0 25.0 6.0
+  M7 0.288 0.096 5.4 2.0
+  M8 2.0 1.0 6.0 1.0
+  M9 2.0 1.0 6.0 1.0
+}
+
+# more straps between those above: layer, width, spacing, pitch, offset, count
+# The west end, up to the queue zone, is the farthest from a bump of its rail at the worst
+# phase, so M7 there is twice as dense.
+set extra_straps {
+  M7 0.288 0.096 5.4 4.7 23
 }
 
 # vias between M6 and M7 and between M8 and M9 are spread to meet the cut spacing rules
