@@ -40,3 +40,23 @@ built.
      - not routed
      - 16,210
      - placement_1.rst
+   * - clock tree 1
+     - ``461db3c``
+     - clock tree and repair
+     - +23.4
+     - 0
+     - +10.0
+     - not routed
+     - not routed
+     - 16,517
+     - clock_tree_1.rst
+   * - routing 1
+     - ``461db3c``
+     - detailed routing, fill and GDS
+     - +21.3
+     - 0
+     - +8.9
+     - 3 tracks on 3 edges
+     - 16 (676 with uncounted)
+     - 16,612
+     - routing_1.rst
