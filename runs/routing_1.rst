@@ -145,6 +145,10 @@ The clock tree stage now buffers those ports (commit ``e062339``). The checks
 were not run again on the build of ``461db3c``, whose flow slacks are 14 ps
 worse in setup and 1 ps worse in hold than those of ``95bec33``.
 
+A clean build of commit ``cfde25a``, on the power grid with twice the M7 straps
+and wider M6, M8 and M9, routed alike: setup +19.2 ps, hold +9.3 ps, 3 tracks of
+overflow at the same corner and the same 16 markers.
+
 Not run: the other sign-off checks, among them routing, DRC, LVS, antenna and
 IR drop, on this design. The SRAMs have no layout, so they stand in the GDS as
 empty cells, and every figure on a path through them rests on their typical
