@@ -31,7 +31,7 @@ proc trunk_buffer {name x input} {
   set inst [odb::dbInst_create $block [$db findMaster $trunk_buffer] $name]
   $inst setLocation [expr {round([core_x $x] * $dbu)}] [expr {round($centre_y * $dbu)}]
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $net
@@ -167,7 +167,7 @@ foreach bterm [$block getBTerms] {
   set pin_box [$bterm getBBox]
   $inst setLocation [expr {max([$pin_box xMin], [$core xMin])}] [expr {max([$pin_box yMin], [$core yMin])}]
   $inst setPlacementStatus PLACED
-  set inner [odb::dbNet_create $block $name]
+  set inner [odb::dbNet_create $block port_net_[$bterm getName]]
   if {[$bterm getIoType] eq "INPUT"} {
     foreach iterm [$net getITerms] {
       $iterm disconnect
