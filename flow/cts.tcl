@@ -151,38 +151,6 @@ foreach iterm [[$reset_pin getNet] getITerms] {
   [$iterm getInst] setLocation [expr {[$core xMin]}] [expr {[$pin_box yMin]}]
 }
 
-# a buffer at every switching port that meets logic, where placement left none
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-  set logic 0
-  foreach iterm [$net getITerms] {
-    if {![regexp $port_buffer_pattern [[[$iterm getInst] getMaster] getName]]} {
-      set logic 1
-    }
-  }
-  if {!$logic} continue
-  set name port_buffer_[$bterm getName]
-  set inst [odb::dbInst_create $block [$db findMaster $port_buffer] $name]
-  set pin_box [$bterm getBBox]
-  $inst setLocation [expr {max([$pin_box xMin], [$core xMin])}] [expr {max([$pin_box yMin], [$core yMin])}]
-  $inst setPlacementStatus PLACED
-  set inner [odb::dbNet_create $block port_net_[$bterm getName]]
-  if {[$bterm getIoType] eq "INPUT"} {
-    foreach iterm [$net getITerms] {
-      $iterm disconnect
-      $iterm connect $inner
-    }
-    [$inst findITerm A] connect $net
-    [$inst findITerm Y] connect $inner
-  } else {
-    $bterm disconnect
-    $bterm connect $inner
-    [$inst findITerm A] connect $net
-    [$inst findITerm Y] connect $inner
-  }
-  puts "port buffer on [$bterm getName]"
-}
 detailed_placement
 repair_clock_tree -max_skew $clock_max_skew -max_slew $clock_tree_slew
 

@@ -11,8 +11,6 @@ set sram_clock_pin clk
 set reset_port rst_n
 
 # ports meet a buffer first; hold buffers count as such
-set port_buffer BUFx2_ASAP7_75t_L
-set port_buffer_pattern {^(BUF|HB)}
 set sram_clock_buffer BUFx4f_ASAP7_75t_L
 
 # slew aimed at on the register clock pins at SS, which leaves the specification's limit
