@@ -53,8 +53,9 @@ name, which the netlist reader refuses. Every check that reads the final
 netlist (rtl, equiv, structure, crossings, gatesim on it, power and therefore
 ir) stopped there, and the extraction left those nets unannotated. The buffers
 now have names of their own. Second, ``rst_n`` and the scan-out gates met logic
-straight from their ports; the clock-tree stage now puts a buffer at each such
-port. Third, the bench judged the track port before the power-up reset had
+straight from their ports. A buffer put at each such port in the clock-tree
+stage broke the output ports and was taken out again (record Sign-off 2), so
+that item stays open. Third, the bench judged the track port before the power-up reset had
 acted, so the gate simulations from an all-ones start failed in their second
 cycle; the bench now waits for the reset. The record check needs
 ``runs/signoff.csv``, which a run with ``--record`` writes.

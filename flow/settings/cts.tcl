@@ -10,7 +10,6 @@ set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx1
 set sram_clock_pin clk
 set reset_port rst_n
 
-# ports meet a buffer first; hold buffers count as such
 set sram_clock_buffer BUFx4f_ASAP7_75t_L
 
 # slew aimed at on the register clock pins at SS, which leaves the specification's limit
