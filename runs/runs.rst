@@ -60,3 +60,23 @@ built.
      - 16 (676 with uncounted)
      - 16,612
      - routing_1.rst
+   * - sign-off 1
+     - ``95bec33``
+     - whole sign-off, both modes
+     - +42.5
+     - 0
+     - +6.5
+     - none left by the router
+     - 0
+     - 16,503
+     - signoff_1.rst
+   * - sign-off 2
+     - ``cc21568``
+     - whole sign-off, both modes
+     - +24.9
+     - 0
+     - +9.2
+     - none left by the router
+     - 0
+     - 16,508
+     - signoff_2.rst
