@@ -208,7 +208,11 @@ Where requests meet
        value.
    * - output register
      - finished tracks
-     - Round-robin among finished tracks; order free.
+     - Round-robin among finished tracks, from the track after the one last
+       read out. While the output register is empty, a track is picked two
+       cycles after its last write-back, so a track whose last update is
+       written back at least II cycles before any other's is read out first.
+       Among tracks that finish closer together the order is free.
 
 Throughput
 ==========

@@ -653,6 +653,13 @@ track after the one last issued, the head of a track whose head is a cluster
 entry, whose previous update has been written back, and whose seed has been
 written. A slot with no such track is lost.
 
+The candidates of a slot are the tracks that qualify a fixed number of cycles
+before it. A cluster for an idle track becomes a candidate a fixed number of
+cycles after it is accepted, the same for every track, as long as no entry is
+popped in between. Of two clusters accepted in turn for two idle tracks, the
+second therefore never becomes a candidate before the first, and the issue
+order between them follows from the round-robin rule alone.
+
 Seeds take no issue slot, because they use no lane and no map lookup. When a
 track's head is a seed with both entries present, the scheduler waits until the
 previous track of that number has been read out, then pops both entries and
