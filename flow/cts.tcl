@@ -144,11 +144,17 @@ foreach iterm $sram_pins {
 }
 
 # the reset input's budget counts from the mean clock arrival, which leaves no room for
-# 60 um of wire, so its first flop moves beside the pin
+# 60 um of wire, so its port buffer and first flop move beside the pin
 set reset_pin [$block findBTerm $reset_port]
 set pin_box [$reset_pin getBBox]
 foreach iterm [[$reset_pin getNet] getITerms] {
-  [$iterm getInst] setLocation [expr {[$core xMin]}] [expr {[$pin_box yMin]}]
+  set buffer [$iterm getInst]
+  $buffer setLocation [$core xMin] [$pin_box yMin]
+  foreach load [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$load isInputSignal]} {
+      [$load getInst] setLocation [$core xMin] [$pin_box yMin]
+    }
+  }
 }
 
 detailed_placement
@@ -163,6 +169,8 @@ report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 
+# cells moved by the tree, clock gates among them, leave long nets behind
+repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -38,6 +38,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
+repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

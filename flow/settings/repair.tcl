@@ -1,3 +1,12 @@
 # slack kept in hand, in ps; hold is repaired with ideal clocks here and again after the tree
 set setup_margin 0
 set hold_margin 10
+
+# buffer at every port that meets logic; the clock ports enter the clock mux, where the tree
+# starts, and stay as they are
+set port_buffer BUFx4f_ASAP7_75t_L
+set port_buffer_skip {clk scan_clk}
+
+# cells a port may meet without a buffer: buffers, inverters and the scan flops of the port
+# registers (the reset synchronizer's flops are not scan flops, so rst_n gets a buffer)
+set port_cells {^(BUF|INV|SDF)}
