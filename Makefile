@@ -29,10 +29,11 @@ define run_stage
 	echo "$(1): $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: synth floorplan pdn scan_swap place_global scan_stitch place_detail cts route_global route_detail gds \
+.PHONY: synth floorplan pdn scan_swap place_global scan_stitch place_detail cts route_global route_detail eco gds \
 	clock-check ci-flow flow-checks \
 	check-floorplan check-floorplan-fails scan-shift scan-shift-fails reset-sim \
-	reset-sim-fails ir-estimate early equivalence outline versions clean ci ci-signoff FORCE
+	reset-sim-fails ir-estimate early equivalence outline versions clean ci ci-signoff FORCE \
+	signoff own-floorplan own-clock own-scan_shift own-reset
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(BUILD)/floorplan/floorplan.odb
@@ -44,6 +45,7 @@ place_detail: $(BUILD)/place_detail/place_detail.odb
 cts: $(BUILD)/cts/cts.odb
 route_global: $(BUILD)/route_global/route_global.odb
 route_detail: $(BUILD)/route_detail/route_detail.odb
+eco: $(BUILD)/eco/eco.odb
 gds: $(BUILD)/final/$(TOP).gds
 
 # each stage is redone when the hash of its inputs changes, whatever their dates
@@ -112,10 +114,16 @@ $(BUILD)/route_detail/inputs.sha: $(BUILD)/route_global/route_global.odb FORCE
 $(BUILD)/route_detail/route_detail.odb: $(BUILD)/route_detail/inputs.sha
 	$(call run_stage,route_detail,INPUT_DB=$(BUILD)/route_global/route_global.odb FLOW_SDC=$(FLOW_SDC))
 
-# the routed DEF and its GDS, where the sign-off configuration looks for them
-$(BUILD)/final/$(TOP).gds: $(BUILD)/route_detail/route_detail.odb flow/gds.py
+$(BUILD)/eco/inputs.sha: $(BUILD)/route_detail/route_detail.odb FORCE
+	@sha256sum $< flow/eco.tcl $(OPEN_STAGE) flow/settings/repair.tcl flow/settings/route.tcl flow/settings/eco.tcl | $(STAMP) $@
+
+$(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.sha
+	$(call run_stage,eco,INPUT_DB=$(BUILD)/route_detail/route_detail.odb FLOW_SDC=$(FLOW_SDC))
+
+# the final DEF and its GDS, where the sign-off configuration looks for them
+$(BUILD)/final/$(TOP).gds: $(BUILD)/eco/eco.odb flow/gds.py
 	@mkdir -p $(@D)
-	cp $(BUILD)/route_detail/route_detail.def $(BUILD)/final/$(TOP).def
+	cp $(BUILD)/eco/eco.def $(BUILD)/final/$(TOP).def
 	$(PYTHON_EXE) flow/gds.py $(BUILD)/final/$(TOP).def $@ > $(BUILD)/final/gds.log 2>&1 || { tail -n 20 $(BUILD)/final/gds.log; exit 1; }
 
 # skew, insertion delay, clock pin slew and port registers of a stage with a tree
@@ -293,7 +301,7 @@ outline: $(BUILD)/scan_swap/scan_swap.odb
 
 # continuous integration: sign-off of the sources, the flow through scan stitching, its
 # checks, the early sign-off on the placed design and the proof of its netlist
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci-signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(THREADS) --out $(BUILD)/ci
@@ -304,6 +312,37 @@ ci: ci-signoff
 	$(MAKE) early EARLY_STAGE=scan_stitch
 	$(MAKE) equivalence PROOF_STAGE=scan_stitch
 	@echo "ci: 9 passed, 0 failed"
+
+# the whole sign-off of the final layout, then the project's own checks on it: floorplan,
+# utilization and Vt mix, skew and insertion delay, scan shift and reset on the routed netlist.
+# A check that fails is open if signoff/pending lists its name, and fails the target if not.
+SIGNOFF_OUT ?= build/signoff/full
+OWN_CHECKS := floorplan clock scan_shift reset
+
+signoff: $(BUILD)/final/$(TOP).gds
+	@mkdir -p $(BUILD)/checks
+	@failed=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) > $(BUILD)/checks/signoff.log 2>&1 || failed=1; \
+	grep -E '^(FAIL|OPEN)|^SIGNOFF' $(BUILD)/checks/signoff.log || { echo "sign-off: no verdict"; failed=1; }; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory own-$$check > $(BUILD)/checks/own_$$check.log 2>&1; then \
+	    echo "$$check: passed"; \
+	  elif grep -q "^$$check " signoff/pending; then \
+	    echo "$$check: failed, open in signoff/pending"; \
+	  else \
+	    echo "$$check: failed"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
+own-floorplan:
+	$(MAKE) check-floorplan CHECK_STAGE=eco
+own-clock:
+	$(MAKE) clock-check CLOCK_STAGE=eco CLOCK_PARASITICS=extracted
+own-scan_shift:
+	$(MAKE) scan-shift SIM_STAGE=eco
+own-reset:
+	$(MAKE) reset-sim SIM_STAGE=eco
 
 versions:
 	@$(VERSIONS)

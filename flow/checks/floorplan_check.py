@@ -189,6 +189,8 @@ def main():
         if x is None:
             check.report("placed", False, "%s is not placed" % name)
             continue
+        if re.match(r"(FILLER|DECAP)", master):
+            continue
         width, height = sizes[master]
         entry = (master, microns(x), microns(y), width, height, orient)
         if master.startswith("fakeram"):

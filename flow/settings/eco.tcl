@@ -1,0 +1,4 @@
+# slack the routed design must keep at sign-off, in ps, before the ECO stage repairs it;
+# hold is judged at FF with the sign-off's 8 ps of uncertainty already in the constraints
+set eco_setup_margin 0
+set eco_hold_margin 2
