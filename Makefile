@@ -316,13 +316,15 @@ ci: ci-signoff
 # the whole sign-off of the final layout, then the project's own checks on it: floorplan,
 # utilization and Vt mix, skew and insertion delay, scan shift and reset on the routed netlist.
 # A check that fails is open if signoff/pending lists its name, and fails the target if not.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv once a change has moved the figures.
 SIGNOFF_OUT ?= build/signoff/full
+SIGNOFF_ARGS ?=
 OWN_CHECKS := floorplan clock scan_shift reset
 
 signoff: $(BUILD)/final/$(TOP).gds
 	@mkdir -p $(BUILD)/checks
 	@failed=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) > $(BUILD)/checks/signoff.log 2>&1 || failed=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(BUILD)/checks/signoff.log 2>&1 || failed=1; \
 	grep -E '^(FAIL|OPEN)|^SIGNOFF' $(BUILD)/checks/signoff.log || { echo "sign-off: no verdict"; failed=1; }; \
 	for check in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory own-$$check > $(BUILD)/checks/own_$$check.log 2>&1; then \
