@@ -212,6 +212,10 @@ package trf_model_pkg;
     endfunction
 
     function bit [29:0] lookup(int row, s64 y, s64 z);
+      return lookup_in(node, row, y, z);
+    endfunction
+
+    function bit [29:0] lookup_in(bit [31:0] map[2048], int row, s64 y, s64 z);
       int ur, uy, uz, cr, cy, cz;
       s64 fr, fy, fz, v[2][2][2], vz[2][2], w[2], x, d[3];
       map_coordinates(row, y, z, ur, uy, uz);
@@ -229,7 +233,7 @@ package trf_model_pkg;
         for (int i = 0; i < 2; i++)
           for (int j = 0; j < 2; j++)
             for (int k = 0; k < 2; k++)
-              v[i][j][k] = word_component(node[node_index(cr + i, cy + j, cz + k)],
+              v[i][j][k] = word_component(map[node_index(cr + i, cy + j, cz + k)],
                                           component) * 16;
         for (int i = 0; i < 2; i++)
           for (int j = 0; j < 2; j++) vz[i][j] = lerp(v[i][j][0], v[i][j][1], fz);
@@ -286,6 +290,12 @@ package trf_model_pkg;
 
     // refit update
     function track_t update(track_t tr, int r1, s64 ym, s64 zm, s64 charge, bit last);
+      return update_split(tr, r1, ym, zm, charge, last, node, node);
+    endfunction
+
+    // lookups A and B read two maps, as they can when a map write meets a cluster in flight
+    function track_t update_split(track_t tr, int r1, s64 ym, s64 zm, s64 charge, bit last,
+                                  bit [31:0] map_a[2048], bit [31:0] map_b[2048]);
       track_t nt;
       s64 d, d2, a;
       s64 yp, sp, cp, zp, tp;
@@ -334,8 +344,8 @@ package trf_model_pkg;
       qcc = sat24(qcc + nar(cfg[Q_C], a, 0));
 
       // lookups and gate
-      da = lookup(r1, ym, zm);
-      db = lookup(r1, yp, zp);
+      da = lookup_in(map_a, r1, ym, zm);
+      db = lookup_in(map_b, r1, yp, zp);
       sy = sat24(qyy + cfg[R_Y]);
       sz = sat24(qzz + cfg[R_Z]);
       ya = sat24(ym - word_component(da, 1) + nar(sp, word_component(da, 0), 21));

@@ -68,6 +68,15 @@ module medora_trf_tb;
   longint clusters_accepted = 0;
   longint packets_discarded = 0;
 
+  // read-out order and map writes in flight
+  int read_out[$];
+  longint read_out_at[64] = '{default: 0};
+  longint accepted_at[64] = '{default: 0};
+  longint map_written_at = 0;
+  bit [241:0] mixed_word[64][4];
+  bit mixed_pending[64] = '{default: 0};
+  int mixed_seen[64] = '{default: 0};
+
   bit offering = 0;
   bit [255:0] offered_word = '0;
   int offered_dropped_high = 0;
@@ -133,6 +142,8 @@ module medora_trf_tb;
       return;
     end
     words_checked++;
+    read_out.push_back(number);
+    read_out_at[number] = cycle;
     if (!word[235]) words_incomplete++;
     if (verbose)
       $display("track %2d y %0d s %0d c %0d z %0d t %0d pyy %0d pzz %0d chi %0d charge %0d used %0d outliers %0d row %0d complete %0b dropped %0d unknown %0d",
@@ -140,7 +151,17 @@ module medora_trf_tb;
                $signed(word[95:72]), $signed(word[119:96]), $signed(word[143:120]),
                $signed(word[167:144]), word[191:168], word[211:192], word[219:212],
                word[227:220], word[234:228], word[235], dropped, unknown);
-    if (word[241:0] != e.word[241:0])
+    if (mixed_pending[number]) begin
+      mixed_pending[number] = 0;
+      mixed_seen[number] = 0;
+      if (mixed_word[number][0] != e.word[241:0])
+        fail($sformatf("track %0d: old-map word of the bench differs from the model's", number));
+      for (int i = 0; i < 4; i++)
+        if (word[241:0] == mixed_word[number][i]) mixed_seen[number] |= 1 << i;
+      if (mixed_seen[number] == 0)
+        fail($sformatf("track %0d word matches no mixture of old and new map:%s\n  got  %h\n  old  %h",
+                       number, field_diff(word, e.word), word, e.word));
+    end else if (word[241:0] != e.word[241:0])
       fail($sformatf("track %0d word mismatch:%s\n  got  %h\n  want %h", number,
                      field_diff(word, e.word), word, e.word));
     if (dropped < e.dropped_low || dropped > dropped_high)
@@ -241,6 +262,8 @@ module medora_trf_tb;
         model.accept(cluster_data);
         packets_accepted++;
         if (cluster_data[127:125] == 3'd1) clusters_accepted++;
+        if (cluster_data[127:125] == 3'd1) accepted_at[cluster_data[124:119]] = cycle;
+        if (cluster_data[127:125] == 3'd3) map_written_at = cycle;
         while (model.results.size() > 0) begin
           e = model.results.pop_front();
           expected[e.track].push_back(e);
@@ -1113,6 +1136,215 @@ module medora_trf_tb;
         fail($sformatf("workload lookup touched node %0d that the workload rewrites", i));
   endtask
 
+  // issue order and read-out order
+  task automatic wait_words(int timeout = 3000);
+    int n = 0;
+    while (pending_words() > 0 || track_valid) begin
+      @(posedge clk);
+      if (++n > timeout) begin
+        fail($sformatf("%0d track words never came out", pending_words()));
+        return;
+      end
+    end
+  endtask
+
+  function automatic int read_out_position(int number);
+    foreach (read_out[i]) if (read_out[i] == number) return i;
+    return -1;
+  endfunction
+
+  // last clusters of first and second on consecutive cycles, with previous issued last.
+  // first comes earlier in round-robin order from previous, so its word must come out first
+  task automatic order_rounds(int previous, int first, int second, int rounds, longint start);
+    int caught = 0;
+    ready_percent = 100;
+    gap_percent = 0;
+    start_track(previous, rounds + 1);
+    for (int round = 0; round < rounds; round++) begin
+      start_track(first, 1);
+      start_track(second, 1);
+      wait_sent();
+      cycles(200);
+      emit(previous, 1);
+      wait_sent();
+      cycles(150);
+
+      // 120 cycles is a multiple of II at every LANES, so each round moves the pair one
+      // cycle later against the issue slots
+      while ((cycle - start) % 120 != round) @(posedge clk);
+      read_out.delete();
+      emit(first, 1);
+      emit(second, 1);
+      wait_sent();
+      wait_words();
+      $display("order round %0d: tracks %0d and %0d after track %0d, accepted at cycles %0d and %0d, read out at %0d and %0d",
+               round, first, second, previous, accepted_at[first], accepted_at[second],
+               read_out_at[first], read_out_at[second]);
+      if (accepted_at[second] != accepted_at[first] + 1)
+        fail($sformatf("clusters of tracks %0d and %0d not accepted on consecutive cycles", first,
+                       second));
+      if (read_out_position(first) < 0 || read_out_position(second) < 0)
+        fail($sformatf("order round %0d: a word of track %0d or %0d is missing", round, first,
+                       second));
+      else if (read_out_position(second) < read_out_position(first)) begin
+        fail($sformatf("order round %0d: track %0d read out before track %0d, with track %0d issued last",
+                       round, second, first, previous));
+        caught++;
+      end
+    end
+    emit(previous, 1);
+    wait_sent();
+    wait_words();
+    $display("order after track %0d: %0d of %0d rounds read out in the wrong order", previous,
+             caught, rounds);
+  endtask
+
+  // map writes during a refit
+  function automatic bit [127:0] renumber(bit [127:0] packet, int number);
+    packet[124:119] = 6'(number);
+    return packet;
+  endfunction
+
+  function automatic void cell_corners(int row, s64 y, s64 z, ref int list[$],
+                                      ref s64 weight[$]);
+    int ur, uy, uz;
+    s64 fr, fy, fz;
+    gen.map_coordinates(row, y, z, ur, uy, uz);
+    fr = ur & 255;
+    fy = uy & 255;
+    fz = uz & 255;
+    for (int c = 0; c < 8; c++) begin
+      list.push_back(node_index((ur >> 8) + c[2], (uy >> 8) + c[1], (uz >> 8) + c[0]));
+      weight.push_back((c[2] ? fr : 256 - fr) * (c[1] ? fy : 256 - fy) * (c[0] ? fz : 256 - fz));
+    end
+  endfunction
+
+  function automatic bit shared(int list[$], int index);
+    foreach (list[i]) if (list[i] == index) return 1;
+    return 0;
+  endfunction
+
+  function automatic bit [29:0] moved_node(bit [31:0] word);
+    s64 component[3];
+    for (int i = 0; i < 3; i++) begin
+      component[i] = word_component(word, i);
+      component[i] += (component[i] < 0) ? 400 : -400;
+    end
+    return pack_displacement(component[0], component[1], component[2]);
+  endfunction
+
+  // map write of three nodes under the cluster, with its words for old and new nodes
+  function automatic bit [127:0] mixed_write(bit [127:0] cluster);
+    int number = int'(cluster[124:119]);
+    int row = int'(cluster[117:111]);
+    s64 ym = gen.convert_y(int'(cluster[110:99]), row);
+    s64 zm = gen.convert_z(int'(cluster[98:85]));
+    track_t current = gen.track[number];
+    s64 d = s64'(row) - s64'(current.row);
+    s64 yp = sat24(current.y + nar(current.s, d, 11) + nar(current.c, d * d, 20));
+    s64 zp = sat24(current.z + nar(current.t, d, 11));
+    int list_a[$];
+    int list_b[$];
+    s64 weight_a[$];
+    s64 weight_b[$];
+    int index[3];
+    bit [29:0] value[3];
+    bit [127:0] packet;
+    trf_model after = new;
+    trf_model words = new;
+    track_t updated;
+
+    // heaviest corners of lookup A that lookup B shares
+    cell_corners(row, ym, zm, list_a, weight_a);
+    cell_corners(row, yp, zp, list_b, weight_b);
+    foreach (list_a[i]) if (shared(list_b, list_a[i])) weight_a[i] += 64'sd1 << 30;
+    for (int n = 0; n < 3; n++) begin
+      int heaviest;
+      heaviest = 0;
+      foreach (weight_a[i]) if (weight_a[i] > weight_a[heaviest]) heaviest = i;
+      index[n] = list_a[heaviest];
+      weight_a[heaviest] = -1;
+    end
+    for (int n = 0; n < 3; n++) value[n] = moved_node(gen.node[index[n]]);
+    packet = map_packet(3, index, value);
+
+    after.node = gen.node;
+    after.map_write(packet[124:0]);
+    for (int i = 0; i < 4; i++) begin
+      case (i)
+        0: updated = gen.update_split(current, row, ym, zm, s64'(cluster[84:72]), cluster[118],
+                                      gen.node, gen.node);
+        1: updated = gen.update_split(current, row, ym, zm, s64'(cluster[84:72]), cluster[118],
+                                      gen.node, after.node);
+        2: updated = gen.update_split(current, row, ym, zm, s64'(cluster[84:72]), cluster[118],
+                                      after.node, gen.node);
+        default: updated = gen.update_split(current, row, ym, zm, s64'(cluster[84:72]),
+                                            cluster[118], after.node, after.node);
+      endcase
+      words.track[number] = updated;
+      mixed_word[number][i] = words.output_word(number, 0, 0);
+    end
+    return packet;
+  endfunction
+
+  function automatic string map_seen(int seen, int bit_position);
+    bit old_seen = 0;
+    bit new_seen = 0;
+    for (int i = 0; i < 4; i++)
+      if (seen[i]) begin
+        if (i[bit_position]) new_seen = 1;
+        else old_seen = 1;
+      end
+    if (old_seen && new_seen) return "either";
+    return new_seen ? "new" : "old";
+  endfunction
+
+  // track 51 repeats the packets of track 50 and takes its last cluster after the map write,
+  // so only track 50 may see old nodes
+  task automatic map_write_round(int delay, int earlier);
+    track_source t = make_track(50, earlier + 1);
+    bit [127:0] packet;
+    bit [127:0] write;
+
+    packet = seed_packet(t);
+    push(packet);
+    push(renumber(packet, 51));
+    for (int i = 0; i < earlier; i++) begin
+      packet = cluster_packet(t);
+      push(packet);
+      push(renumber(packet, 51));
+    end
+    wait_sent();
+    cycles(300);
+
+    packet = cluster_packet(t);
+    write = mixed_write(packet);
+    mixed_pending[50] = 1;
+    push(packet);
+    cycles(delay);
+    push(write);
+    push(renumber(packet, 51));
+    wait_sent();
+    wait_words();
+    if (mixed_pending[50]) fail("no word for track 50");
+    if (map_written_at >= read_out_at[50])
+      fail("map write accepted after the word of track 50 was taken");
+    $display("map write %0d cycles after cluster %0d of track 50: lookup A %s, lookup B %s",
+             map_written_at - accepted_at[50], earlier + 1, map_seen(mixed_seen[50], 1),
+             map_seen(mixed_seen[50], 0));
+  endtask
+
+  task automatic test_order();
+    longint start = cycle;
+
+    // wrap-around, then a pointer with bit 1 set
+    order_rounds(40, 3, 20, 8, start);
+    order_rounds(2, 3, 1, 8, start);
+
+    // map write during a refit
+    for (int round = 0; round < 16; round++) map_write_round(4 * (round / 2), round % 2);
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -1135,6 +1367,7 @@ module medora_trf_tb;
       "errors": test_errors();
       "reset": test_reset();
       "workload": test_workload();
+      "order": test_order();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
