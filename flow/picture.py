@@ -25,5 +25,19 @@ options.lefdef_config.read_lef_with_def = False
 view = lay.LayoutView()
 view.load_layout(def_file, options, True)
 view.max_hier()
+
+# the M8 and M9 straps, the cell outlines and the cells' threshold-voltage layers cover the
+# whole strip, so they are left out of the picture
+layout = view.cellview(0).layout()
+hidden = ("M8", "M9", "V7", "V8", "LVT", "RVT", "SLVT", "OUTLINE")
+layer = view.begin_layers()
+while not layer.at_end():
+    properties = layer.current()
+    if properties.layer_index() >= 0:
+        name = layout.get_info(properties.layer_index()).name
+        if name.startswith(hidden):
+            properties.visible = False
+    layer.next()
+
 view.zoom_fit()
 view.save_image(png_file, 1400, 380)
