@@ -80,3 +80,23 @@ built.
      - 0
      - 16,508
      - signoff_2.rst
+   * - ECO trial
+     - ``64f3668``
+     - ECO stage on the routed database of routing at ``64f3668``, margins raised
+     - +15.6
+     - 0
+     - +14.5
+     - 1 track on 1 edge before the ECO
+     - 16 (the macro edges, as before)
+     - not measured
+     - signoff_3.rst
+   * - sign-off 3
+     - ``f833368``
+     - ``make signoff`` from a clean checkout, whole sign-off, both modes
+     - +15.0
+     - 0
+     - +8.8
+     - none left by the router
+     - 0
+     - 16,486
+     - signoff_3.rst
