@@ -172,4 +172,6 @@ Second review
        received.
      - the specification's Reset section and the interface document's
        map-bank rule; the bench writes maps that change results only at that
-       point
+       point, and ``test=order`` writes the map while a cluster is in the
+       engine and accepts any of the four mixtures of old and new nodes in
+       lookups A and B
