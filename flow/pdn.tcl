@@ -40,8 +40,13 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 # the SRAM supply pins are M4 bars across the macro, reached by M5 straps over it
 lassign [lrange $straps 0 4] m5 m5_width m5_spacing m5_pitch m5_offset
 foreach master $sram_masters {
+  set pitch $m5_pitch
+  set offset $m5_offset
+  if {[dict exists $macro_m5_pitch $master]} {
+    lassign [dict get $macro_m5_pitch $master] pitch offset
+  }
   define_pdn_grid -name $master -macro -cells $master -voltage_domains CORE -halo $macro_halo -grid_over_boundary
-  add_pdn_stripe -grid $master -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
+  add_pdn_stripe -grid $master -layer M5 -width $m5_width -spacing $m5_spacing -pitch $pitch -offset $offset
   add_pdn_connect -grid $master -layers {M4 M5}
   add_pdn_connect -grid $master -layers {M5 M6}
 }

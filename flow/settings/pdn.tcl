@@ -6,17 +6,27 @@ set rail_width 0.018
 # that a 16 um bump covers two or three straps of its rail at any phase along the row
 set straps {
   M5 0.12 0.072 2.16 1.50
-  M6 0.288 0.096 4.32 1.504
+  M6 0.288 0.096 2.16 1.504
   M7 0.288 0.096 5.4 2.0
   M8 2.0 1.0 6.0 1.0
   M9 2.0 1.0 6.0 1.0
 }
 
 # more straps between those above: layer, width, spacing, pitch, offset, count
-# The west end, up to the queue zone, is the farthest from a bump of its rail at the worst
-# phase, so M7 there is twice as dense.
+# The west end, up to the queue zone, holds the bump of the worst phase and the loads farthest
+# from it, and its M7 carries almost no signals, so M7 there is six times as dense.
 set extra_straps {
+  M7 0.288 0.096 5.4 2.9 23
+  M7 0.288 0.096 5.4 3.8 23
   M7 0.288 0.096 5.4 4.7 23
+  M7 0.288 0.096 5.4 5.6 23
+  M7 0.288 0.096 5.4 6.5 23
+}
+
+# M5 over the map banks at half the pitch, since the banks draw most of the west end's current
+# and leave their M5 free: master, pitch, offset
+set macro_m5_pitch {
+  fakeram7_256x32 1.08 0.42
 }
 
 # vias between M6 and M7 and between M8 and M9 are spread to meet the cut spacing rules
