@@ -199,14 +199,14 @@ Fix
 The grid was rebuilt on the sign-off's routed layout and solved at the worst phase of each
 rail (this solver reads about 9% above the sign-off's on the same network):
 
-=============================================  ==========  ==========
-grid                                           VDD (mV)    VSS (mV)
-=============================================  ==========  ==========
-first step                                     22.66       19.17
-M7 every 0.9 um in the west                    20.24       17.19
-and M6 every 2.16 um                           18.24       15.50
+==============================================  ==========  ==========
+grid                                            VDD (mV)    VSS (mV)
+==============================================  ==========  ==========
+first step                                      22.66       19.17
+M7 every 0.9 um in the west                     20.24       17.19
+and M6 every 2.16 um                            18.24       15.50
 and M5 every 1.08 um over the map banks (kept)  17.86       15.15
-=============================================  ==========  ==========
+==============================================  ==========  ==========
 
 M5 twice as dense over the whole core read 17.49 mV, but that layout left 8 tracks of global
 overflow on M2 to M4, against 1, which points at the doubled stacks from the rails to M5, and
