@@ -1195,8 +1195,8 @@ module medora_trf_tb;
     emit(previous, 1);
     wait_sent();
     wait_words();
-    $display("order after track %0d: %0d of %0d rounds read out in the wrong order", previous,
-             caught, rounds);
+    $display("order of tracks %0d and %0d after track %0d: %0d of %0d rounds read out in the wrong order",
+             first, second, previous, caught, rounds);
   endtask
 
   // map writes during a refit
@@ -1340,6 +1340,9 @@ module medora_trf_tb;
     // wrap-around, then a pointer with bit 1 set
     order_rounds(40, 3, 20, 8, start);
     order_rounds(2, 3, 1, 8, start);
+
+    // wrap-around from the highest track past every group of eight
+    for (int group = 1; group < 8; group++) order_rounds(63, 3, 8 * group + 4, 8, start);
 
     // map write during a refit
     for (int round = 0; round < 16; round++) map_write_round(4 * (round / 2), round % 2);
