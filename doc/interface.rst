@@ -217,7 +217,9 @@ Where requests meet
 Throughput
 ==========
 
-With six lanes the block sustains one cluster every five cycles when seven or
-more tracks are interleaved, with seeds arriving among the clusters. The
-sustained workload of the testbench measures the figure
+The block is built with four lanes (``LANES = 4``). It sustains one cluster
+every eight cycles (II = 8) when five or more tracks are interleaved, with seeds
+arriving among the clusters. With six lanes the same holds at one cluster every
+five cycles with seven tracks, as the specification's throughput table gives for
+every lane count. The sustained workload of the testbench measures the figure
 ``cycles_per_cluster`` in steady state.
