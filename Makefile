@@ -33,7 +33,7 @@ endef
 	clock-check ci-flow flow-checks \
 	check-floorplan check-floorplan-fails scan-shift scan-shift-fails reset-sim \
 	reset-sim-fails ir-estimate early equivalence outline versions clean ci ci-signoff FORCE \
-	signoff own-floorplan own-clock own-scan_shift own-reset
+	signoff signoff-ir-map own-floorplan own-clock own-scan_shift own-reset
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(BUILD)/floorplan/floorplan.odb
@@ -336,6 +336,14 @@ signoff: $(BUILD)/final/$(TOP).gds
 	  fi; \
 	done; \
 	exit $$failed
+
+# picture of the sign-off's own drop at each cell supply pin, drawn as the estimate's
+signoff-ir-map:
+	@mkdir -p $(BUILD)/checks/ir_map
+	cp $(SIGNOFF_OUT)/ir/VDD.voltage.csv $(BUILD)/checks/ir_map/worst_VDD.csv
+	cp $(SIGNOFF_OUT)/ir/VSS.voltage.csv $(BUILD)/checks/ir_map/worst_VSS.csv
+	python3 flow/ir/signoff_sources.py $(SIGNOFF_CONFIG) $(BUILD)/checks/ir_map
+	python3 flow/ir/ir_map.py $(BUILD)/checks/ir_map $(BUILD)/checks/ir_signoff.png
 
 own-floorplan:
 	$(MAKE) check-floorplan CHECK_STAGE=eco
