@@ -100,3 +100,13 @@ built.
      - 0
      - 16,486
      - signoff_3.rst
+   * - sign-off 4
+     - ``268a48f``
+     - ``make signoff`` from a clean checkout, whole sign-off, both modes
+     - +3.0
+     - 0
+     - +8.2
+     - none left by the router (4 tracks on 4 edges at global route)
+     - 0
+     - 16,547
+     - signoff_4.rst

@@ -11,29 +11,29 @@ macros, a 4:1 strip that lies under one bump row.
 ![routed layout](runs/img/routed.png)
 
 The design is **not signed off**. The whole sign-off of the routed layout, built by
-`make signoff` from a clean checkout (record `runs/signoff_3.rst`, commit `f833368`),
-passes 25 checks and leaves two open: the IR drop at the worst bump phase and the
-throughput goal of the six-lane plan. The project's own checks pass. Every miss is
+`make signoff` from a clean checkout (record `runs/signoff_4.rst`, commit `268a48f`),
+passes 26 checks in both modes and leaves one open: the throughput goal of the six-lane
+plan, which the four-lane block cannot meet. The project's own checks pass. The miss is
 listed with its figure in `signoff/pending`. The RTL is frozen (`runs/rtl_freeze.rst`).
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 962 MHz (1039 ps) | +15.0 ps worst setup slack, routed and extracted | sign-off 3, `f833368` |
-| hold at FF, 8 ps uncertainty | met | +8.8 ps | sign-off 3, `f833368` |
-| size | about 50,000 cells, LANES 4 to 8 | 58,029 cells at LANES = 4 (57,929 in the final netlist) | first synthesis, `c9a13f9`; sign-off 3 |
-| outline, fixed at RTL freeze | 4:1 at 53% | core 345.6 x 86.4 um (53.0% after scan swap), die 347.76 x 88.56 um (30,798 um2); 55.6% routed | RTL freeze; sign-off 3, `f833368` |
-| SLVT share | at most 35% of cells | 10.7% | sign-off 3, own check |
-| skew and insertion delay (own check) | skew at most 80 ps | 64.7 ps skew, 387 ps mean insertion at SS | sign-off 3, own check |
-| throughput | one cluster every 5 cycles (six lanes) | 8.1 cycles per cluster at four lanes (open) | sign-off 3, bench `test=workload` |
+| clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 962 MHz (1039 ps) | +3.0 ps worst setup slack (the `rst_n` bound), routed and extracted | sign-off 4, `268a48f` |
+| hold at FF, 8 ps uncertainty | met | +8.2 ps | sign-off 4, `268a48f` |
+| size | about 50,000 cells, LANES 4 to 8 | 58,029 cells at LANES = 4 (57,929 in the final netlist) | first synthesis, `c9a13f9`; sign-off 4 |
+| outline, fixed at RTL freeze | 4:1 at 53% | core 345.6 x 86.4 um (53.0% after scan swap), die 347.76 x 88.56 um (30,798 um2); 55.8% routed | RTL freeze; sign-off 4, `268a48f` |
+| SLVT share | at most 35% of cells | 13.1% | sign-off 4, own check |
+| skew and insertion delay (own check) | measured and recorded; the flow bounds skew at 80 ps | 72.9 ps skew, 404 ps mean insertion at SS | sign-off 4, own check |
+| throughput | one cluster every 5 cycles (six lanes) | 8.1 cycles per cluster at four lanes (open) | sign-off 4, bench `test=workload` |
 | refit loop | at most 40 cycles | 31 cycles (RTL assertion on every update) | bench, every run |
-| static IR drop, worst bump phase | 2.4% at workload power (3% at 1.25 times) | 2.96% VDD, 2.47% VSS (open; SRAM power counted at 55.0 mW, see the record); 2.01% and 1.87% in the estimate at placement with the specification's SRAM power | sign-off 3, `f833368`; IR estimate |
-| signals on M1 to M7, power on M8 and M9 | as stated | M2 to M7 signals, M8 and M9 supply | sign-off 3, `f833368` |
-| DRC, LVS, routing | clean | 0 violations beyond a stock block's, LVS and routing pass | sign-off 3, `f833368` |
-| slew, capacitance, fanout, port buffers | within limits | all 13 items pass | sign-off 3, `f833368` |
-| scan shift and reset (own checks) | every chain shifts; no control output unknown after reset | 16 of 16 chains; no unknown output, RTL and routed netlist | sign-off 3, own checks |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.8% and 99.3%; 93% and 100% | sign-off 3, `f833368` |
+| static IR drop, worst bump phase | 2.4% at workload power (3% at 1.25 times) | 2.33% VDD, 1.95% VSS, with the SRAMs counted at 55.0 mW (their Liberty power and the specification's 22.0 mW); 1.64% and 1.52% in the estimate at placement | sign-off 4, `268a48f`; IR estimate |
+| signals on M1 to M7, power on M8 and M9 | as stated | M2 to M7 signals, M8 and M9 supply | sign-off 4, `268a48f` |
+| DRC, LVS, routing | clean | 0 violations beyond a stock block's, LVS and routing pass | sign-off 4, `268a48f` |
+| slew, capacitance, fanout, port buffers | within limits | all 13 items pass | sign-off 4, `268a48f` |
+| scan shift and reset (own checks) | every chain shifts; no control output unknown after reset | 16 of 16 chains; no unknown output, RTL and routed netlist | sign-off 4, own checks |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.8% and 99.3%; 100% and 100% | sign-off 4, `268a48f` |
 
 The block is flat, so flat timing across a hierarchy does not apply: the sign-off times
 the one level with extracted parasitics in both modes.
@@ -41,18 +41,21 @@ the one level with extracted parasitics in both modes.
 ## Status
 
 Closed: specification, interface, modulo schedule and review table (`doc/`), reference
-model and self-checking testbench (all runs pass on the RTL and on both netlists), RTL of
-every unit at full size, frozen at `a0e53bf`, constraints for both modes, the flow from
-synthesis to GDS with a scripted ECO stage on the routed database, port buffers, the
-floorplan, clock and scan checks, the scan shift and reset simulations on the routed
-netlist, the early sign-off and the equivalence proof of the placed netlist, coverage in
-CI, and `make signoff`.
+model and self-checking testbench (twelve runs, all passing on the RTL and on both
+netlists, every mutant of the draw caught), RTL of every unit at full size, frozen at
+`a0e53bf`, constraints for both modes, the flow from synthesis to GDS with a scripted ECO
+stage on the routed database, port buffers, a power grid that meets the IR limit at the
+worst bump phase, the floorplan, clock and scan checks, the scan shift and reset
+simulations on the routed netlist, the early sign-off and the equivalence proof of the
+placed netlist, coverage in CI, and `make signoff`.
 
-Open (see `signoff/pending`): the IR drop at the west end of the strip, and the throughput
-goal of the six-lane plan, since the lane count follows the cell count. Not yet done: a
-directed test that writes the map while a cluster is in the engine and accepts either
-outcome, better tests for the two surviving mutants, which change only the scheduler's
-round-robin order, and the hand-off views.
+Open: the throughput goal of the six-lane plan (`signoff/pending`), since the lane count
+follows the cell count. Weak points: the setup margin of 3.0 ps on the `rst_n` bound,
+which counts from the mean clock arrival and shrinks as the insertion delay grows; the
+power-virus run does not keep the map banks busy in every cycle, because the block
+accepts a map write only about every three cycles (12,334 packets in 25,518 cycles of
+`test=workload`, 3,043 of them clusters, sign-off 4); IR has run only at the worst bump phases found
+at placement. Not yet done: the hand-off views (LEF, Liberty, SPEF).
 
 ## Building
 
@@ -64,8 +67,8 @@ It runs the sign-off command on the sources (`lock`, `design`, `bench`, `coverag
 flow through scan stitching with the constraint, macro, supply, floorplan and scan checks,
 the scan shift simulation through all 16 chains and the four-state reset simulation (each
 with its fail demonstration), the early sign-off on the placed DEF in both modes, and the
-equivalence proof of the placed netlist. It took 7 minutes on six threads before mutants
-joined; mutants add about 6.
+equivalence proof of the placed netlist. It took 13 minutes on eight threads in a clean
+checkout of `c608e1a`.
 
 Stages one by one: `make synth floorplan pdn scan_swap place_global scan_stitch
 place_detail cts route_global route_detail eco gds`, each with a saved database under
@@ -79,7 +82,7 @@ The sign-off, outside CI:
 It builds the final layout from the sources, runs the whole sign-off on it in both modes,
 and then the project's own checks on the same layout: floorplan, utilization and Vt mix,
 skew and insertion delay, and the scan shift and reset simulations of the routed netlist.
-It takes about 40 minutes on six threads (`THREADS`).
+It took 24 minutes on twelve threads (`THREADS`) for sign-off 4.
 
 Required tools: the sign-off command `signoff` (it alone signs off), and the synthesis,
 place-and-route, simulation and equivalence tools listed in `tools/README.rst`, with
