@@ -54,9 +54,11 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 # scan data only to keep the port constrained
 set_input_delay {*}$outside -max 470 [get_ports scan_clk]
 set_input_delay {*}$outside -min 0 [get_ports scan_clk]
-set_input_delay {*}$outside 0 [get_ports rst_n]
 
 # rst_n is asynchronous and enters through the two-flop reset synchronizer, so only its
-# wire to the first stage is bounded and hold does not apply
-set_max_delay 500 -ignore_clock_latency -from [get_ports rst_n]
+# wire to the first stage is bounded, at 100 ps from the port, and hold does not apply.
+# It is timed from the clock's ideal edge, with no register as reference: a budget from
+# the mean arrival would move with the tree's insertion delay, which the bound ignores.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_max_delay 100 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
