@@ -1070,9 +1070,10 @@ Power grid and bump map
 =======================
 
 Signals use M1 to M7, and M8 and M9 carry power only. The grid has M1 and M2
-rails along the rows, M5 and M6 straps, thin M7 straps, and wide M8 (along the
-strip) and M9 (across it) straps. The widths and pitches are set in the flow's
-power-grid settings and derived in the run record of the IR estimate.
+rails along the rows, M5 and M6 straps, M7 straps that are six times as dense at
+the west end as elsewhere, and wide M8 (along the strip) and M9 (across it)
+straps. The widths and pitches are set in the flow's power-grid settings and
+derived in the run record of the IR estimate.
 
 The package places one bump row along the block's centre line, VDD and VSS
 alternating on a 50 um pitch, so each rail has a bump every 100 um. The block
@@ -1081,6 +1082,23 @@ used 36 times and the package decides where the row falls. The grid is therefore
 sized for the worst phase of each rail, where the east or west end of the strip
 lies up to 100 um from the nearest bump of that rail, and the IR analysis is run
 at that phase.
+
+The block places these requirements on the package:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - requirement
+   * - bump row
+     - one row on the block's centre line (y = 44.28 um in the die)
+   * - pitch and order
+     - 50 um, VDD and VSS alternating
+   * - pad
+     - 16 um square, over the M9 straps of its rail
+   * - phase along the strip
+     - any; the sign-off runs at the worst one, with VDD pads centred at
+       x = 97, 197 and 297 um and VSS pads at x = 94, 194 and 294 um
 
 The static drop must stay within 3% per rail at 1.25 times the power-virus
 power, which is 2.4% (16.8 mV at 0.7 V) at the workload's own power, because
