@@ -241,8 +241,8 @@ Routed netlist
 ==============
 
 From sign-off 3 on, ``make signoff`` runs both simulations on the netlist of the ``eco``
-stage, which has the clock tree, the port buffers and every repair. In sign-off 3
-(``f833368``) and sign-off 4 (``268a48f``) all 16 chains shifted 2,070 bits each with no
+stage, which has the clock tree, the port buffers and every repair. In sign-offs 3
+(``f833368``), 4 (``268a48f``) and 5 (``91d23d4``) all 16 chains shifted 2,070 bits each with no
 mismatch, with the polarity traced through the scan-out gate and its port buffer, and the
 reset simulation saw no unknown ``cluster_ready``, ``track_valid`` or ``scan_out`` in the
 402 cycles after the reset took effect, on the RTL and on the routed netlist, with

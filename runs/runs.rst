@@ -110,3 +110,13 @@ built.
      - 0
      - 16,547
      - signoff_4.rst
+   * - sign-off 5
+     - ``91d23d4``
+     - ``make signoff`` from a clean checkout, whole sign-off, both modes
+     - +33.2
+     - 0
+     - +9.4
+     - none left by the router (2 tracks on 2 edges at global route)
+     - 0
+     - 16,548
+     - signoff_5.rst
