@@ -102,8 +102,12 @@ stands in ``signoff/pending`` under ``clock``. The earliest registers are a few
 control flops near the second tap (``u_kalman_engine.read_valid``,
 ``issued[1]``, ``u_map_fetch.return_valid``) at 342 ps, 50 ps before the mean.
 The latest are registers behind the engine's slot clock gates and the seed
-registers at up to 426 ps. The tree builder's own bound is 30 ps, and the spread
-comes after routing. The sign-off's clock checks (clock pin slew and port
+registers at up to 426 ps. The tree builder's bound is 30 ps. Its report gives a
+tree skew of 90.9 ps at placement, across the four taps of the trunk, and says
+the bound leaves no room for routing. A trial with the bound at 57 ps, as the
+builder suggests, gave the same tree and 83.1 ps after routing (not committed),
+so the spread comes from the balance between the taps, which the builder keeps
+as placed, and needs work on the trunk. The sign-off's clock checks (clock pin slew and port
 registers within 5% of the period of the mean) pass. The throughput goal stays
 open as before. Not run: IR at bump phases other than the worst ones found at
 placement, and the hand-off views.
