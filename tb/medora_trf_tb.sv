@@ -285,7 +285,7 @@ module medora_trf_tb;
     track_ready <= ($urandom_range(99) < ready_percent);
   end
 
-  // stimulus helpers
+  // stimulus tasks
   task automatic cycles(int n);
     repeat (n) @(posedge clk);
   endtask

@@ -68,8 +68,8 @@ It runs the sign-off command on the sources (`lock`, `design`, `bench`, `coverag
 flow through scan stitching with the constraint, macro, supply, floorplan and scan checks,
 the scan shift simulation through all 16 chains and the four-state reset simulation (each
 with its fail demonstration), the early sign-off on the placed DEF in both modes, and the
-equivalence proof of the placed netlist. It took 13 minutes on eight threads in a clean
-checkout of `c608e1a`.
+equivalence proof of the placed netlist. It took 13 to 17 minutes on eight threads in clean
+checkouts of `c608e1a` and `8ec8cd9`.
 
 Stages one by one: `make synth floorplan pdn scan_swap place_global scan_stitch
 place_detail cts route_global route_detail eco gds`, each with a saved database under
