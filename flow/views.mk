@@ -9,8 +9,26 @@ VIEWS_WORK := $(BUILD)/views_work
 VIEW_CORNERS := ss tt ff
 VIEW_KIT := flow/kit.tcl
 
+# Parasitics of the views. flow: the router's extraction, written under the name of each
+# corner (release 1.0). signoff: the extraction that the sign-off times at every corner, in
+# one file. OpenROAD makes it from the DEF beside the database, since the router's own
+# extraction reads more capacitance and OpenROAD cannot read the router's database.
+VIEWS_PARASITICS ?= flow
+VIEWS_DEF ?= $(VIEWS_DB:.odb=.def)
+OPENROAD ?= openroad
+
+ifeq ($(VIEWS_PARASITICS),flow)
+VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef)
+view_spef = $(VIEWS)/$(TOP)_$(1).spef
+else ifeq ($(VIEWS_PARASITICS),signoff)
+VIEW_SPEFS := $(VIEWS)/$(TOP).spef
+view_spef = $(VIEWS)/$(TOP).spef
+else
+$(error VIEWS_PARASITICS is flow or signoff, not '$(VIEWS_PARASITICS)')
+endif
+
 VIEW_FILES := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).pg.v \
-	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef) \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib) $(VIEW_SPEFS) \
 	$(VIEWS)/func.sdc $(VIEWS)/shift.sdc
 
 .PHONY: views views-signoff liberty-check liberty-check-fails
@@ -21,12 +39,12 @@ views: $(VIEW_FILES)
 # the sign-off reads the views of the layout it signs off
 signoff: views
 
-# runs a view script and keeps its log: $(call run_view,SCRIPT,LOG,VARIABLES)
+# runs a view script and keeps its log: $(call run_view,SCRIPT,LOG,VARIABLES[,TOOL])
 define run_view
 	@mkdir -p $(VIEWS) $(VIEWS_WORK)
 	@start=$$(date +%s); \
 	VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_WORK) VIEWS_TOP=$(TOP) $(3) \
-	  $(PNR) flow/views/$(1).tcl > $(VIEWS_WORK)/$(2).log 2>&1 || { tail -n 30 $(VIEWS_WORK)/$(2).log; exit 1; }; \
+	  $(or $(4),$(PNR)) flow/views/$(1).tcl > $(VIEWS_WORK)/$(2).log 2>&1 || { tail -n 30 $(VIEWS_WORK)/$(2).log; exit 1; }; \
 	echo "$(2): $$(( $$(date +%s) - start )) s"
 endef
 
@@ -40,12 +58,21 @@ $(VIEWS)/$(TOP).lef: $(VIEWS_DB) flow/views/lef.tcl $(VIEW_KIT)
 $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).pg.v &: $(VIEWS_DB) flow/views/netlist.tcl $(VIEW_KIT)
 	$(call run_view,netlist,netlist,VIEWS_NETLIST=$(VIEWS)/$(TOP).v VIEWS_PG_NETLIST=$(VIEWS)/$(TOP).pg.v)
 
-# the kit has one set of extraction rules, so the three files hold the same extraction
+# The kit has one set of extraction rules, so the three files hold the same extraction. The
+# files of the other mode are removed, so that a change of mode rebuilds the models.
 $(VIEWS)/$(TOP)_%.spef: $(VIEWS_DB) flow/views/spef.tcl $(VIEW_KIT)
+	@rm -f $(VIEWS)/$(TOP).spef
 	$(call run_view,spef,spef_$*,VIEWS_SPEF=$@)
 
+$(VIEWS)/$(TOP).spef: $(VIEWS_DEF) flow/views/spef_signoff.tcl $(VIEW_KIT)
+	@rm -f $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef)
+	$(call run_view,spef_signoff,spef,VIEWS_DEF=$(VIEWS_DEF) VIEWS_SPEF=$@,$(OPENROAD) -no_splash -no_init -exit)
+
+# the DEF is written with the database
+$(VIEWS_DEF): $(VIEWS_DB) ;
+
 # each model in a session of its own, with only its corner's libraries loaded
-$(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP)_%.spef $(VIEWS_DB) flow/views/liberty.tcl constraints/func.sdc $(VIEW_KIT)
+$(VIEWS)/$(TOP)_%.lib: $(call view_spef,%) $(VIEWS_DB) flow/views/liberty.tcl constraints/func.sdc $(VIEW_KIT)
 	$(call run_view,liberty,liberty_$*,VIEWS_CORNER=$* VIEWS_SDC=constraints/func.sdc VIEWS_SPEF=$< VIEWS_LIB=$@)
 
 $(VIEWS)/%.sdc: constraints/%.sdc
@@ -67,9 +94,9 @@ LIBERTY_TOLERANCE ?= 3.0
 
 # flat and model slacks of one corner: $(call liberty_check,CORNER,LIBERTY,PREFIX)
 define liberty_check
-	$(call run_check,check_flat,$(3)_flat,VIEWS_FRAME=edge VIEWS_CORNER=$(1) VIEWS_SPEF=$(VIEWS)/$(TOP)_$(1).spef \
+	$(call run_check,check_flat,$(3)_flat,VIEWS_FRAME=edge VIEWS_CORNER=$(1) VIEWS_SPEF=$(call view_spef,$(1)) \
 	  VIEWS_SLACKS=$(3)_flat.tsv VIEWS_WRAPPER=$(3)_wrapper.v); \
-	$(call run_check,check_flat,$(3)_mean,VIEWS_FRAME=signoff VIEWS_CORNER=$(1) VIEWS_SPEF=$(VIEWS)/$(TOP)_$(1).spef \
+	$(call run_check,check_flat,$(3)_mean,VIEWS_FRAME=signoff VIEWS_CORNER=$(1) VIEWS_SPEF=$(call view_spef,$(1)) \
 	  VIEWS_SLACKS=$(3)_mean.tsv); \
 	$(call run_check,check_model,$(3)_model,VIEWS_CORNER=$(1) VIEWS_LIB=$(2) VIEWS_WRAPPER=$(3)_wrapper.v \
 	  VIEWS_SLACKS=$(3)_flat.tsv VIEWS_MEAN_SLACKS=$(3)_mean.tsv VIEWS_MODEL_SLACKS=$(3)_model.tsv \
