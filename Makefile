@@ -16,6 +16,7 @@ include flow/views.mk
 include tb/probes.mk
 include tb/recip.mk
 include doc/integration.mk
+include eco/eco.mk
 
 SHELL := bash
 .SHELLFLAGS := -o pipefail -ec
@@ -40,7 +41,7 @@ endef
 	clock-check ci-flow flow-checks \
 	check-floorplan check-floorplan-fails scan-shift scan-shift-fails reset-sim \
 	reset-sim-fails ir-estimate early equivalence outline versions clean ci ci-signoff FORCE \
-	signoff release signoff-ir-map own-floorplan own-clock own-scan_shift own-reset
+	signoff eco-signoff eco-signoff-inputs release signoff-ir-map own-floorplan own-clock own-scan_shift own-reset
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(BUILD)/floorplan/floorplan.odb
@@ -303,13 +304,14 @@ early: $(BUILD)/$(EARLY_STAGE)/$(EARLY_STAGE).odb
 
 # equivalence of a stage's netlist with the RTL, with scan held off
 EQ := $(BUILD)/equivalence
+EQ_HINTS ?= $(BUILD)/synth/stages
 comma := ,
 EQ_LIBS = $(subst ' ','$(comma) ',$(patsubst %,'%',$(SS_LIBS)))
 equivalence: $(BUILD)/$(PROOF_STAGE)/$(PROOF_STAGE).odb $(SYNTH_NETLIST)
 	@rm -rf $(EQ) && mkdir -p $(EQ)/in
 	$(EQUIV_REF) $(addprefix --lib ,$(SS_LIBS)) -o $(EQ)/in/ref.v --findings $(EQ)/in/ref.found $(RTL_FILES) > $(EQ)/ref.log 2>&1
 	INPUT_DB=$< NETLIST=$(EQ)/in/netlist.v $(PNR) flow/proof_netlist.tcl > $(EQ)/netlist.log 2>&1
-	cp -r $(BUILD)/synth/stages $(EQ)/in/stages
+	cp -r $(EQ_HINTS) $(EQ)/in/stages
 	sed -e 's|@TOP@|$(TOP)|g' -e 's|@THREADS@|$(THREADS)|' -e "s|@LIBS@|$(EQ_LIBS)|" $(EQUIV_JOB) > $(EQ)/job.yaml
 	cd $(EQ) && cd "$$(pwd -P)" && $(EQUIV) job.yaml
 
@@ -323,12 +325,20 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 ci-signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(THREADS) --out $(BUILD)/ci
 
+# release 1.1's patched bench runs on four threads of its own beside the flow
 ci: ci-signoff
-	$(MAKE) ci-flow check-floorplan-fails CHECK_STAGE=scan_stitch
-	$(MAKE) scan-shift scan-shift-fails reset-sim reset-sim-fails SIM_STAGE=scan_stitch
-	$(MAKE) early EARLY_STAGE=scan_stitch
-	$(MAKE) equivalence PROOF_STAGE=scan_stitch
-	@echo "ci: 9 passed, 0 failed"
+	@mkdir -p $(BUILD)/checks
+	@$(MAKE) --no-print-directory eco-bench THREADS=4 > $(BUILD)/checks/eco_bench.log 2>&1 & eco_bench=$$!; \
+	status=0; \
+	$(MAKE) ci-flow check-floorplan-fails CHECK_STAGE=scan_stitch && \
+	$(MAKE) scan-shift scan-shift-fails reset-sim reset-sim-fails SIM_STAGE=scan_stitch && \
+	$(MAKE) early EARLY_STAGE=scan_stitch && \
+	$(MAKE) equivalence PROOF_STAGE=scan_stitch || status=1; \
+	wait $$eco_bench || status=1; \
+	echo "release 1.1 bench:"; \
+	grep -E '^(PASS|FAIL|ERROR|OPEN) |^SIGNOFF' $(BUILD)/checks/eco_bench.log || { tail -n 20 $(BUILD)/checks/eco_bench.log; status=1; }; \
+	test $$status -eq 0; \
+	echo "ci: 10 passed, 0 failed"
 
 # the whole sign-off of the final layout, then the project's own checks on it: floorplan,
 # utilization and Vt mix, skew and insertion delay, scan shift and reset on the routed netlist.
@@ -338,26 +348,46 @@ SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_ARGS ?=
 OWN_CHECKS := floorplan clock scan_shift reset
 
-signoff: $(BUILD)/final/$(TOP).gds
-	@mkdir -p $(BUILD)/checks
-	@failed=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(BUILD)/checks/signoff.log 2>&1 || failed=1; \
-	grep -E '^(FAIL|OPEN)|^SIGNOFF' $(BUILD)/checks/signoff.log || { echo "sign-off: no verdict"; failed=1; }; \
+# one level: the sign-off of a configuration, then the own checks on its layout, each result on
+# a line of its own: $(call signoff_level,LABEL,CONFIG,OUT,CHECKS,MAKE,PENDING_PREFIX)
+define signoff_level
+	mkdir -p $(4); \
+	$(SIGNOFF) run $(2) -j $(THREADS) --out $(3) $(SIGNOFF_ARGS) > $(4)/signoff.log 2>&1 || failed=1; \
+	grep -E '^(FAIL|OPEN)' $(4)/signoff.log || true; \
+	verdict=$$(grep -E '^SIGNOFF' $(4)/signoff.log | tail -n 1); \
+	echo "$(1): $${verdict:-no verdict}"; \
+	test -n "$$verdict" || failed=1; \
 	for check in $(OWN_CHECKS); do \
-	  if $(MAKE) --no-print-directory own-$$check > $(BUILD)/checks/own_$$check.log 2>&1; then \
-	    echo "$$check: passed"; \
-	  elif grep -q "^$$check " signoff/pending; then \
-	    echo "$$check: failed, open in signoff/pending"; \
+	  if $(5) own-$$check > $(4)/own_$$check.log 2>&1; then \
+	    echo "$(1), $$check: passed"; \
+	  elif grep -q "^$(6)$$check " signoff/pending; then \
+	    echo "$(1), $$check: failed, open in signoff/pending"; \
 	  else \
-	    echo "$$check: failed"; failed=1; \
+	    echo "$(1), $$check: failed"; failed=1; \
 	  fi; \
-	done; \
+	done
+endef
+
+RELEASE_LEVEL = release 1.0,$(SIGNOFF_CONFIG),$(SIGNOFF_OUT),$(BUILD)/checks,$(MAKE) --no-print-directory,
+ECO_LEVEL = release 1.1 ($(ECO)),$(ECO_CONFIG),$(ECO_SIGNOFF_OUT),$(ECO_BUILD)/checks,$(ECO_MAKE),$(ECO)_
+
+signoff: $(BUILD)/final/$(TOP).gds eco-signoff-inputs
+	@failed=0; \
+	$(call signoff_level,$(RELEASE_LEVEL)); \
+	$(call signoff_level,$(ECO_LEVEL)); \
+	exit $$failed
+
+eco-signoff: eco-signoff-inputs
+	@failed=0; \
+	$(call signoff_level,$(ECO_LEVEL)); \
 	exit $$failed
 
 # the release bars on the same layout, in a folder of their own; nothing may be open
 RELEASE_OUT ?= build/signoff/release
-release: $(BUILD)/final/$(TOP).gds power-views views
+ECO_RELEASE_OUT ?= build/signoff/$(ECO)_release
+release: $(BUILD)/final/$(TOP).gds power-views views eco-signoff-inputs
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --release -j $(THREADS) --out $(RELEASE_OUT)
+	$(SIGNOFF) run $(ECO_CONFIG) --release -j $(THREADS) --out $(ECO_RELEASE_OUT)
 
 # picture of the sign-off's own drop at each cell supply pin, drawn as the estimate's
 signoff-ir-map:
@@ -367,14 +397,15 @@ signoff-ir-map:
 	python3 flow/ir/signoff_sources.py $(SIGNOFF_CONFIG) $(BUILD)/checks/ir_map
 	python3 flow/ir/ir_map.py $(BUILD)/checks/ir_map $(BUILD)/checks/ir_signoff.png
 
+FINAL_STAGE ?= eco
 own-floorplan:
-	$(MAKE) check-floorplan CHECK_STAGE=eco
+	$(MAKE) check-floorplan CHECK_STAGE=$(FINAL_STAGE)
 own-clock:
-	$(MAKE) clock-check CLOCK_STAGE=eco CLOCK_PARASITICS=extracted
+	$(MAKE) clock-check CLOCK_STAGE=$(FINAL_STAGE) CLOCK_PARASITICS=extracted
 own-scan_shift:
-	$(MAKE) scan-shift SIM_STAGE=eco
+	$(MAKE) scan-shift SIM_STAGE=$(FINAL_STAGE)
 own-reset:
-	$(MAKE) reset-sim SIM_STAGE=eco
+	$(MAKE) reset-sim SIM_STAGE=$(FINAL_STAGE)
 
 versions:
 	@$(VERSIONS)

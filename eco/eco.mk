@@ -1,0 +1,85 @@
+# Release 1.1: functional ECO 1 on the final routed database of release 1.0
+#
+# The patch holds the RTL, model and bench change. It is applied to a copy of the sources,
+# the copy is synthesized, and the ECO stage brings the changed logic into release 1.0's
+# layout. The released sources, constraints and flow scripts are not touched.
+
+ECO := eco1
+ECO_PATCH := eco/noise_clamp.patch
+ECO_BUILD := build/$(TOP)_$(ECO)
+RELEASE_BUILD ?= $(BUILD)
+ECO_SOURCE := $(ECO_BUILD)/source
+ECO_DESIGN := $(ECO_BUILD)/design.json
+ECO_STAGE := $(ECO_BUILD)/$(ECO)
+ECO_DB := $(ECO_STAGE)/$(ECO).odb
+ECO_GDS := $(ECO_STAGE)/$(TOP).gds
+ECO_CONFIG := signoff/$(TOP)_$(ECO).toml
+ECO_SIGNOFF_OUT ?= build/signoff/$(ECO)
+ECO_SCAN_REPORT := $(ECO_BUILD)/scan_stitch/scan_chains.txt
+ECO_VIEW_ARGS := VIEWS_DB=$(ECO_DB) VIEWS_GDS=$(ECO_GDS) VIEWS_PARASITICS=signoff
+
+# the ECO build's own targets run in a make of their own, on its folder and design
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_DESIGN) \
+	RELEASE_BUILD=$(RELEASE_BUILD) FINAL_STAGE=$(ECO)
+
+.PHONY: eco-source eco-synth eco eco-views eco-bench eco-equivalence
+
+# patched copy of the sources
+$(ECO_SOURCE)/inputs.sha: FORCE
+	@{ sha256sum $(ECO_PATCH) eco/patched_design.py design.json; \
+	  find rtl model tb -type f | LC_ALL=C sort | xargs sha256sum; } | $(STAMP) $@
+
+$(ECO_DESIGN): $(ECO_SOURCE)/inputs.sha
+	@rm -rf $(ECO_SOURCE)/patched && mkdir -p $(ECO_SOURCE)/patched
+	@cp -r rtl model tb design.json $(ECO_SOURCE)/patched/
+	patch -p1 --quiet --no-backup-if-mismatch -d $(ECO_SOURCE)/patched < $(ECO_PATCH)
+	python3 eco/patched_design.py $(ECO_SOURCE)/patched/design.json $(ECO_SOURCE)/patched > $@
+
+eco-source: $(ECO_DESIGN)
+
+eco-synth: $(ECO_DESIGN)
+	@$(ECO_MAKE) synth
+
+# the changed logic, found against the released layout's netlist, and the layout stage
+$(ECO_STAGE)/inputs.sha: $(RELEASE_BUILD)/eco/eco.odb eco-synth FORCE
+	@sha256sum $(RELEASE_BUILD)/eco/eco.odb $(RELEASE_BUILD)/eco/eco.v $(ECO_BUILD)/synth/$(TOP).v \
+	  eco/netlist_diff.py eco/eco_layout.tcl $(OPEN_STAGE) flow/settings/repair.tcl flow/settings/route.tcl \
+	  flow/settings/eco.tcl | $(STAMP) $@
+
+$(ECO_DB): $(ECO_STAGE)/inputs.sha
+	python3 eco/netlist_diff.py $(RELEASE_BUILD)/eco/eco.v $(ECO_BUILD)/synth/$(TOP).v \
+	  --liberty $(SS_LIBS) --ignore-ports 'scan_out*' --layout-pins SI SE \
+	  -o $(ECO_STAGE)/plan.tcl --summary $(ECO_STAGE)/plan.json
+	@start=$$(date +%s); \
+	STAGE_DIR=$(ECO_STAGE) INPUT_DB=$(RELEASE_BUILD)/eco/eco.odb ECO_PLAN=$(ECO_STAGE)/plan.tcl \
+	  FLOW_SDC=$(FLOW_SDC) ECO_NAME=$(ECO) $(PNR) eco/eco_layout.tcl > $(ECO_STAGE)/$(ECO).log 2>&1 \
+	  || { tail -n 40 $(ECO_STAGE)/$(ECO).log; exit 1; }; \
+	grep '^eco:' $(ECO_STAGE)/$(ECO).log; \
+	echo "$(ECO): $$(( $$(date +%s) - start )) s"
+
+$(ECO_GDS): $(ECO_DB) flow/gds.py
+	cp $(ECO_STAGE)/$(ECO).def $(ECO_STAGE)/$(TOP).def
+	$(PYTHON_EXE) flow/gds.py $(ECO_STAGE)/$(TOP).def $@ > $(ECO_STAGE)/gds.log 2>&1 \
+	  || { tail -n 20 $(ECO_STAGE)/gds.log; exit 1; }
+
+eco: $(ECO_GDS)
+
+# the ECO adds no register, so the scan chains are release 1.0's
+$(ECO_SCAN_REPORT): $(RELEASE_BUILD)/eco/eco.odb
+	@mkdir -p $(@D)
+	cp $(RELEASE_BUILD)/scan_stitch/scan_chains.txt $@
+
+eco-views: $(ECO_GDS)
+	@$(ECO_MAKE) views $(ECO_VIEW_ARGS)
+
+# the patched design's bench, which CI runs beside release 1.0's; coverage and mutants of the
+# patched design are left to the whole sign-off
+ECO_CI_CHECKS ?= lock,design,bench
+eco-bench: $(ECO_DESIGN) power-views
+	$(SIGNOFF) run $(ECO_CONFIG) --only $(ECO_CI_CHECKS) -j $(THREADS) --out $(ECO_BUILD)/ci
+
+eco-signoff-inputs: $(ECO_GDS) eco-views power-views $(ECO_SCAN_REPORT)
+
+# proof of the ECO's final netlist against the patched RTL, scan held off
+eco-equivalence: $(ECO_GDS)
+	@$(ECO_MAKE) equivalence PROOF_STAGE=$(ECO)
