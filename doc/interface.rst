@@ -160,6 +160,12 @@ word is loaded into the output register. They include every packet accepted
 before the cluster with the last flag (or the closing seed) was accepted, and
 no packet accepted after the word was first offered.
 
+A configuration packet that writes a negative value to a variance or noise
+register is accepted like any other configuration packet. Nothing else is seen
+at the ports, because no flag, count or output word reports the clamp. It shows
+only in the fits that follow, which use zero in place of the written value. This
+is the behaviour of release 1.1. Release 1.0 stores the value as written.
+
 Where requests meet
 ===================
 
@@ -205,7 +211,9 @@ Where requests meet
        converted after the write. Registers 5 to 19 are read at issue, so a
        cluster queued before the write can see either value; one accepted
        after the write, once the write's own cycle has passed, sees the new
-       value.
+       value. From release 1.1 a negative write to a variance or noise
+       register (addresses 9, 10 and 12 to 19) stores zero, and the clusters
+       that see the write use zero.
    * - output register
      - finished tracks
      - Round-robin among finished tracks, from the track after the one last

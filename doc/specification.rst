@@ -155,6 +155,18 @@ packet converted after the write. The others are read by the engine and the
 scheduler when an entry is issued, so clusters already queued when one of them
 is written can see either value.
 
+The variance and noise registers (r_y, r_z, q_ms, q_s0, q_c and p0_y to p0_t,
+addresses 9, 10 and 12 to 19) never hold a negative value. A write whose data
+has bit 23 set stores zero in them, and every later fit uses zero. A write of
+zero or of a positive value, up to 2^23 - 1, is stored as written. This holds
+from release 1.1 (ECO 1). Release 1.0 stores the value as written in every
+register, so a negative variance or noise term reaches the fit there. Every
+other register stores a negative value as written. The conversion and map
+registers are positions and offsets, which are negative in normal use, and the
+gate is a bound on the chi-square. A negative gate makes every cluster after the
+first an outlier, which writes back the prediction P'' without a gain, so it
+cannot turn a variance negative.
+
 .. list-table::
    :header-rows: 1
 
@@ -201,11 +213,11 @@ is written can see either value.
    * - 9
      - r_y
      - 24 signed, LSB 2^-16 mm2
-     - measurement variance in y, must not be negative
+     - measurement variance in y, a negative write stores 0
    * - 10
      - r_z
      - 24 signed, LSB 2^-16 mm2
-     - measurement variance in z, must not be negative
+     - measurement variance in z, a negative write stores 0
    * - 11
      - gate
      - 24 signed, LSB 2^-4
@@ -213,19 +225,19 @@ is written can see either value.
    * - 12
      - q_ms
      - 24 signed
-     - scattering noise per unit of curvature squared
+     - scattering noise per unit of curvature squared, a negative write stores 0
    * - 13
      - q_s0
      - 24 signed, P_ss units per row
-     - slope noise floor
+     - slope noise floor, a negative write stores 0
    * - 14
      - q_c
      - 24 signed, P_cc units per row
-     - curvature noise
+     - curvature noise, a negative write stores 0
    * - 15 to 19
      - p0_y, p0_s, p0_c, p0_z, p0_t
      - 24 signed, covariance units
-     - seed variances
+     - seed variances, a negative write stores 0
 
 Number formats
 ==============
@@ -647,8 +659,11 @@ run checks.
 Because recip(S) never exceeds 2^30 / S and S_y is at least P''_yy when r_y is
 not negative, the gain Ky is at most one (2^22), and P+_yy = P''_yy (1 - Ky) is
 never negative when P''_yy is not. The same holds for Kz and P+_zz. A negative
-r_y or r_z gives a gain above one with any reciprocal, because S is then below
-P''. ``make recip-posterior`` checks P+_yy and P+_zz, as the reference model
+r_y or r_z would give a gain above one with any reciprocal, because S would then
+be below P''. From release 1.1 the registers cannot hold a negative value (see
+Configuration registers). Release 1.0 stores a negative write as written, so
+there a non-negative r_y and r_z is a rule of the configuration, which the block
+does not enforce. ``make recip-posterior`` checks P+_yy and P+_zz, as the reference model
 computes them, for every code of P'' with r = 0, 1, 655, 9,600, 32,768 and
 2^23 - 1. None is negative where P'' is not, and none exceeds P''.
 
@@ -1278,7 +1293,8 @@ The testbench (``tb/medora_trf_tb.sv``) drives and watches the ports only. Every
 output word is checked bit-exactly against the reference model, which takes the
 packets in the order in which the block accepted them. The counts of dropped and
 unknown packets are checked against the bounds given in the interface document.
-Each run is selected by the plusarg ``+test=NAME``.
+Each run is selected by the plusarg ``+test=NAME``. A run can name several tests,
+separated by commas, which then run one after the other.
 
 .. list-table::
    :header-rows: 1
@@ -1301,6 +1317,14 @@ Each run is selected by the plusarg ``+test=NAME``.
        then seeds for open tracks with and without clusters, among other tracks
    * - ``config_after_cluster``
      - conversion registers written between the clusters of live tracks
+   * - ``config_after_cluster,noise_clamp``
+     - release 1.1 only, in place of the run above: after it, the variance and
+       noise registers written with -2^23, -1, other negative values, zero,
+       small positive values and values up to 2^23 - 1, all together and one at
+       a time, and negative values in y0_base, y0_step, z0, ymap_min, zmap_min
+       and the gate, with tracks fitted after each write. Last, with a flat map,
+       tracks whose clusters meet the prediction exactly, which are outliers only
+       while the gate is below zero
    * - ``errors``
      - full-range registers, stray clusters, unknown packets, map writes with two
        nodes in one bank, and saturated counts and sums

@@ -22,7 +22,7 @@ ECO_VIEW_ARGS := VIEWS_DB=$(ECO_DB) VIEWS_GDS=$(ECO_GDS) VIEWS_PARASITICS=signof
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_DESIGN) \
 	RELEASE_BUILD=$(RELEASE_BUILD) FINAL_STAGE=$(ECO)
 
-.PHONY: eco-source eco-synth eco eco-views eco-bench eco-equivalence
+.PHONY: eco-source eco-synth eco eco-views eco-bench eco-equivalence eco-test-fails
 
 # patched copy of the sources
 $(ECO_SOURCE)/inputs.sha: FORCE
@@ -83,3 +83,24 @@ eco-signoff-inputs: $(ECO_GDS) eco-views power-views $(ECO_SCAN_REPORT)
 # proof of the ECO's final netlist against the patched RTL, scan held off
 eco-equivalence: $(ECO_GDS)
 	@$(ECO_MAKE) equivalence PROOF_STAGE=$(ECO)
+
+# The patch's bench test must fail on release 1.0's RTL: the patched model and bench are built
+# with the released RTL and run +test=noise_clamp, which writes negative values to every
+# guarded register and fits tracks with them.
+ECO_UNPATCHED := $(ECO_BUILD)/unpatched_bench
+ECO_PATCHED_BENCH = $(ECO_SOURCE)/patched/model/trf_model.sv $(ECO_SOURCE)/patched/tb/medora_trf_tb.sv
+
+eco-test-fails: $(ECO_DESIGN)
+	@rm -rf $(ECO_UNPATCHED) && mkdir -p $(ECO_UNPATCHED)
+	@$(CELL_MODELS) $(addprefix --cell ,$(RTL_CELLS)) -o $(ECO_UNPATCHED)/cells.v > /dev/null
+	$(VERILATE) --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  --timescale 1ns/1ps --top-module medora_trf_tb --Mdir $(ECO_UNPATCHED) -o bench \
+	  $(ECO_UNPATCHED)/cells.v flow/ir/sim_models.v tb/macros/fakeram7_64x256.v $(RTL_FILES) $(ECO_PATCHED_BENCH) \
+	  > $(ECO_UNPATCHED)/build.log 2>&1 || { grep -m 20 Error $(ECO_UNPATCHED)/build.log; exit 1; }
+	@$(ECO_UNPATCHED)/bench +test=noise_clamp +seed=1 > $(ECO_UNPATCHED)/noise_clamp.log 2>&1 || true
+	@if ! grep -q 'BENCH FAIL' $(ECO_UNPATCHED)/noise_clamp.log; then \
+	  echo "the noise_clamp test did not fail on release 1.0's RTL"; exit 1; fi
+	@grep -m 3 '^ERROR' $(ECO_UNPATCHED)/noise_clamp.log
+	@grep 'BENCH FAIL' $(ECO_UNPATCHED)/noise_clamp.log
+	@grep -q 'P_yy got 800000 want 0' $(ECO_UNPATCHED)/noise_clamp.log
+	@echo "noise_clamp: fails on release 1.0's RTL, as it must"
