@@ -368,18 +368,15 @@ define signoff_level
 	done
 endef
 
-RELEASE_LEVEL = release 1.0,$(SIGNOFF_CONFIG),$(SIGNOFF_OUT),$(BUILD)/checks,$(MAKE) --no-print-directory,
-ECO_LEVEL = release 1.1 ($(ECO)),$(ECO_CONFIG),$(ECO_SIGNOFF_OUT),$(ECO_BUILD)/checks,$(ECO_MAKE),$(ECO)_
-
 signoff: $(BUILD)/final/$(TOP).gds eco-signoff-inputs
 	@failed=0; \
-	$(call signoff_level,$(RELEASE_LEVEL)); \
-	$(call signoff_level,$(ECO_LEVEL)); \
+	$(call signoff_level,release 1.0,$(SIGNOFF_CONFIG),$(SIGNOFF_OUT),$(BUILD)/checks,$(MAKE) --no-print-directory,); \
+	$(call signoff_level,release 1.1 ($(ECO)),$(ECO_CONFIG),$(ECO_SIGNOFF_OUT),$(ECO_BUILD)/checks,$(ECO_MAKE),$(ECO)_); \
 	exit $$failed
 
 eco-signoff: eco-signoff-inputs
 	@failed=0; \
-	$(call signoff_level,$(ECO_LEVEL)); \
+	$(call signoff_level,release 1.1 ($(ECO)),$(ECO_CONFIG),$(ECO_SIGNOFF_OUT),$(ECO_BUILD)/checks,$(ECO_MAKE),$(ECO)_); \
 	exit $$failed
 
 # the release bars on the same layout, in a folder of their own; nothing may be open
