@@ -13,6 +13,9 @@ EQUIV_REF = $(SYNTH_TOOL) ref --top $(TOP) -G LANES=$(LANES) --remove-port scan_
 EQUIV = $(EQUIV_TOOL) --config
 EQUIV_JOB = tools/eqcheck_job.yaml.in
 
+# netlist against netlist, registers paired by name
+EQUIV_NETLIST_JOB = tools/eqcheck_netlist_job.yaml.in
+
 VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; $(EQUIV_TOOL) --version; $(SIM_TOOL) --version
 
 # four-state simulation of a file list at its top, cells and macros without timing
