@@ -80,9 +80,27 @@ eco-bench: $(ECO_DESIGN) power-views
 
 eco-signoff-inputs: $(ECO_GDS) eco-views power-views $(ECO_SCAN_REPORT)
 
-# proof of the ECO's final netlist against the patched RTL, scan held off
+# proof of the ECO's final netlist against the patched RTL, scan held off, in two steps
+# The final netlist keeps release 1.0's gates around the patched ones, so neither synthesis's
+# stages lead a direct proof to an answer. The patched synthesis is proved against the
+# patched RTL, then the final netlist against that synthesis with registers paired by name.
+ECO_EQ := $(ECO_BUILD)/equivalence
+ECO_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN))
+ECO_EQ_JOB = sed -e 's|@TOP@|$(TOP)|g' -e 's|@THREADS@|$(THREADS)|' -e "s|@LIBS@|$(EQ_LIBS)|"
+
 eco-equivalence: $(ECO_GDS)
-	@$(ECO_MAKE) equivalence PROOF_STAGE=$(ECO)
+	@rm -rf $(ECO_EQ) && mkdir -p $(ECO_EQ)/synth/in $(ECO_EQ)/layout/in
+	$(EQUIV_REF) $(addprefix --lib ,$(SS_LIBS)) -o $(ECO_EQ)/synth/in/ref.v --findings $(ECO_EQ)/synth/in/ref.found \
+	  $(ECO_RTL_FILES) > $(ECO_EQ)/ref.log 2>&1
+	TOP=$(TOP) INPUT_NETLIST=$(ECO_BUILD)/synth/$(TOP).v NETLIST=$(ECO_EQ)/synth/in/netlist.v \
+	  $(PNR) eco/synth_proof_netlist.tcl > $(ECO_EQ)/synth_netlist.log 2>&1
+	INPUT_DB=$(ECO_DB) NETLIST=$(ECO_EQ)/layout/in/netlist.v $(PNR) flow/proof_netlist.tcl > $(ECO_EQ)/netlist.log 2>&1
+	cp -r $(ECO_BUILD)/synth/stages $(ECO_EQ)/synth/in/stages
+	cp $(ECO_EQ)/synth/in/netlist.v $(ECO_EQ)/layout/in/golden.v
+	$(ECO_EQ_JOB) $(EQUIV_JOB) > $(ECO_EQ)/synth/job.yaml
+	$(ECO_EQ_JOB) $(EQUIV_NETLIST_JOB) > $(ECO_EQ)/layout/job.yaml
+	cd $(ECO_EQ)/synth && cd "$$(pwd -P)" && $(EQUIV) job.yaml
+	cd $(ECO_EQ)/layout && cd "$$(pwd -P)" && $(EQUIV) job.yaml
 
 # The patch's bench test must fail on release 1.0's RTL: the patched model and bench are built
 # with the released RTL and run +test=noise_clamp, which writes negative values to every
