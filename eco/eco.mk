@@ -22,7 +22,7 @@ ECO_VIEW_ARGS := VIEWS_DB=$(ECO_DB) VIEWS_GDS=$(ECO_GDS) VIEWS_PARASITICS=signof
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_DESIGN) \
 	RELEASE_BUILD=$(RELEASE_BUILD) FINAL_STAGE=$(ECO)
 
-.PHONY: eco-source eco-synth eco eco-views eco-bench eco-equivalence eco-test-fails
+.PHONY: eco-source eco-synth eco eco-views eco-liberty-check eco-bench eco-equivalence eco-test-fails
 
 # patched copy of the sources
 $(ECO_SOURCE)/inputs.sha: FORCE
@@ -71,6 +71,10 @@ $(ECO_SCAN_REPORT): $(RELEASE_BUILD)/eco/eco.odb
 
 eco-views: $(ECO_GDS)
 	@$(ECO_MAKE) views $(ECO_VIEW_ARGS)
+
+# release 1.1's timing models against its flat block, on the sign-off's parasitics
+eco-liberty-check: $(ECO_GDS)
+	@$(ECO_MAKE) liberty-check $(ECO_VIEW_ARGS)
 
 # the patched design's bench, which CI runs beside release 1.0's; coverage and mutants of the
 # patched design are left to the whole sign-off
