@@ -325,11 +325,12 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 ci-signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(THREADS) --out $(BUILD)/ci
 
-# release 1.1's patched bench runs on four threads of its own beside the flow
-ci: ci-signoff
+# release 1.1's patched bench runs on four threads of its own beside the rest
+ci: power-views
 	@mkdir -p $(BUILD)/checks
 	@$(MAKE) --no-print-directory eco-bench THREADS=4 > $(BUILD)/checks/eco_bench.log 2>&1 & eco_bench=$$!; \
 	status=0; \
+	$(MAKE) ci-signoff && \
 	$(MAKE) ci-flow check-floorplan-fails CHECK_STAGE=scan_stitch && \
 	$(MAKE) scan-shift scan-shift-fails reset-sim reset-sim-fails SIM_STAGE=scan_stitch && \
 	$(MAKE) early EARLY_STAGE=scan_stitch && \
