@@ -311,11 +311,30 @@ at all three corners in both modes. The views' extraction has 8.5% more capacita
 than the sign-off's on sign-off 5's layout (Medora-TRF hand-off views, section
 Parasitics).
 
+Release 1.1
+-----------
+
+Release 1.1 is a functional ECO on the routed layout of release 1.0: a configuration
+write of a negative value to a variance or noise register stores zero (Medora-TRF
+block specification, section Configuration registers). The ECO keeps the ports, the
+pins and their order, the outline, the clock tree, the scan chains and the place of
+every released cell, so the pin, clock, reset, scan and supply figures above hold for
+both releases. Its views are committed in ``views/release_1.1/`` and built by ``make
+eco-views`` from the ECO's final database. The abstract of 1.1 is byte-identical with
+that of 1.0, so a chip floorplan made with 1.0 takes 1.1 unchanged. The parasitics of
+1.1 are one SPEF, ``medora_trf.spef``, which equals the sign-off's own extraction
+(the kit has one set of extraction rules, and the sign-off times that one file at
+every corner), and its three timing models are built on it.
+
 Not signed off
 ==============
 
 Nothing is open. Sign-off 6 (commit ``f74d725``) gives SIGNOFF PASS, and the
 project's floorplan, clock, scan shift and reset checks pass on the same layout.
+Sign-off 7 (commit ``0b0a99f``) gives SIGNOFF PASS for release 1.0 rebuilt and for
+release 1.1, and the same checks pass on both layouts. Release 1.1's worst setup
+slack is +30.0 ps at SS, its hold +9.6 ps at FF, its drop 1.52% on VDD and 1.29% on
+VSS at 41.65 mW.
 The sign-off's IR drop has been analysed only at the worst bump phase of each rail
 that the estimate found with the power virus. The timing models do not hold the
 shift mode, and no chip router has read the abstract yet.

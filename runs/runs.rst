@@ -180,3 +180,15 @@ built.
      - 0
      - 16,484
      - signoff_6.rst
+   * - sign-off 7 and ECO 1 (release 1.1)
+     - ``0b0a99f``
+     - ``make signoff`` from a clean checkout: release 1.0 rebuilt and signed off, then
+       the ECO on its routed database (119 cells added, 2 removed, none moved, 398 nets
+       rerouted) and its own sign-off
+     - +30.0 (1.0: +32.3)
+     - 0
+     - +9.6
+     - none left by the router
+     - 0
+     - 16,493 (1.0: 16,484)
+     - eco1.rst

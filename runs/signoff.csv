@@ -20,3 +20,24 @@ medora_trf,setup_slack_ns,0.032326
 medora_trf,synth_cells,58480
 medora_trf,timed_endpoints,45808
 medora_trf,wire_length_um,490711
+medora_trf_eco1,bench_cycles_per_cluster,8
+medora_trf_eco1,bench_virus_bank_busy,1
+medora_trf_eco1,bench_virus_from_ns,1200
+medora_trf_eco1,bench_virus_lanes_busy,0.9062
+medora_trf_eco1,bench_virus_store_writes_per_update,2
+medora_trf_eco1,bench_virus_to_ns,5360
+medora_trf_eco1,bench_workload_from_ns,3652
+medora_trf_eco1,bench_workload_to_ns,24452
+medora_trf_eco1,cell_area_um2,9167.64
+medora_trf_eco1,core_area_um2,29859.8
+medora_trf_eco1,die_area_um2,30797.6
+medora_trf_eco1,excepted_endpoints,4
+medora_trf_eco1,exceptions,8
+medora_trf_eco1,hold_slack_ns,0.009557
+medora_trf_eco1,max_delays_ns,0.1
+medora_trf_eco1,period_ns,1.039
+medora_trf_eco1,power_mw,41.6502
+medora_trf_eco1,setup_slack_ns,0.029991
+medora_trf_eco1,synth_cells,57982
+medora_trf_eco1,timed_endpoints,45788
+medora_trf_eco1,wire_length_um,496789
