@@ -325,16 +325,21 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 ci-signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(THREADS) --out $(BUILD)/ci
 
-# release 1.1's patched bench runs on four threads of its own beside the rest
+# The three parts run side by side: release 1.0's sign-off checks, release 1.1's patched
+# bench on four threads of its own, and the flow with its checks. Run one after the other
+# they took over 19 minutes.
 ci: power-views
 	@mkdir -p $(BUILD)/checks
 	@$(MAKE) --no-print-directory eco-bench THREADS=4 > $(BUILD)/checks/eco_bench.log 2>&1 & eco_bench=$$!; \
+	$(MAKE) --no-print-directory ci-signoff > $(BUILD)/checks/ci_signoff.log 2>&1 & sources=$$!; \
 	status=0; \
-	$(MAKE) ci-signoff && \
 	$(MAKE) ci-flow check-floorplan-fails CHECK_STAGE=scan_stitch && \
 	$(MAKE) scan-shift scan-shift-fails reset-sim reset-sim-fails SIM_STAGE=scan_stitch && \
 	$(MAKE) early EARLY_STAGE=scan_stitch && \
 	$(MAKE) equivalence PROOF_STAGE=scan_stitch || status=1; \
+	wait $$sources || status=1; \
+	echo "release 1.0 sign-off checks:"; \
+	grep -E '^(PASS|FAIL|ERROR|OPEN) |^SIGNOFF' $(BUILD)/checks/ci_signoff.log || { tail -n 20 $(BUILD)/checks/ci_signoff.log; status=1; }; \
 	wait $$eco_bench || status=1; \
 	echo "release 1.1 bench:"; \
 	grep -E '^(PASS|FAIL|ERROR|OPEN) |^SIGNOFF' $(BUILD)/checks/eco_bench.log || { tail -n 20 $(BUILD)/checks/eco_bench.log; status=1; }; \
