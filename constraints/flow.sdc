@@ -1,5 +1,10 @@
 # clk and scan_clk
-create_clock -name clk -period 1039 [get_ports clk]
+# 1039 ps at 962 MHz; a speed grade's build sets CLK_PERIOD_PS
+set clk_period 1039
+if {[info exists ::env(CLK_PERIOD_PS)]} {
+  set clk_period $::env(CLK_PERIOD_PS)
+}
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 30 [get_clocks {clk scan_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk scan_clk}]

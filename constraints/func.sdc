@@ -1,5 +1,10 @@
 # clk
-create_clock -name clk -period 1039 [get_ports clk]
+# 1039 ps at 962 MHz; a speed grade's build sets CLK_PERIOD_PS
+set clk_period 1039
+if {[info exists ::env(CLK_PERIOD_PS)]} {
+  set clk_period $::env(CLK_PERIOD_PS)
+}
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
