@@ -1,5 +1,5 @@
 source flow/kit.tcl
-source flow/settings/common.tcl
+load_settings common
 
 set out_dir $::env(SYNTH_DIR)
 set_thread_count $::env(THREADS)
