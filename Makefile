@@ -9,6 +9,28 @@ PYTHON_EXE ?= python3
 
 include flow/settings.mk
 include tools/tools.mk
+
+# A speed grade's build sets its clock period and a folder of its own settings by stage, and
+# both go into every stage's inputs. Release 1.0's build takes neither from the environment.
+CLK_PERIOD_PS :=
+GRADE_SETTINGS :=
+ifeq ($(CLK_PERIOD_PS),)
+unexport CLK_PERIOD_PS
+else
+export CLK_PERIOD_PS
+endif
+ifeq ($(GRADE_SETTINGS),)
+unexport GRADE_SETTINGS
+else
+export GRADE_SETTINGS
+endif
+GRADE_INPUTS = $(if $(CLK_PERIOD_PS),echo "clock period $(CLK_PERIOD_PS) ps";)
+
+# a stage's settings files, the grade's own among them: $(call settings,NAME...)
+settings = $(foreach name,$(1),flow/settings/$(name).tcl $(if $(GRADE_SETTINGS),$(wildcard $(GRADE_SETTINGS)/$(name).tcl)))
+
+# the floorplan DEF of a released layout whose pins a build keeps
+PIN_SOURCE ?=
 .DEFAULT_GOAL := synth
 
 include flow/power.mk
@@ -17,6 +39,7 @@ include tb/probes.mk
 include tb/recip.mk
 include doc/integration.mk
 include eco/eco.mk
+include speed/speed.mk
 
 SHELL := bash
 .SHELLFLAGS := -o pipefail -ec
@@ -26,7 +49,7 @@ export THREADS
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 SS_LIBS = $(shell echo 'source flow/kit.tcl; puts [kit_libs SS]' | tclsh)
 STAMP := flow/stamp.sh
-KIT := flow/kit.tcl flow/settings/common.tcl
+KIT = flow/kit.tcl $(call settings,common)
 OPEN_STAGE := flow/open_stage.tcl $(KIT) $(FLOW_SDC)
 
 # a stage runs its script from the repository root, logs to its folder and reports its time
@@ -59,7 +82,7 @@ gds: $(BUILD)/final/$(TOP).gds
 # each stage is redone when the hash of its inputs changes, whatever their dates
 $(BUILD)/synth/inputs.sha: FORCE
 	@test -f $(DESIGN_JSON) || { echo "$(DESIGN_JSON) not found"; exit 1; }
-	@{ echo "top $(TOP) lanes $(LANES)"; sha256sum $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl $(KIT) $(SYNTH_SDC); } | $(STAMP) $@
+	@{ $(GRADE_INPUTS) echo "top $(TOP) lanes $(LANES)"; sha256sum $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl $(KIT) $(SYNTH_SDC); } | $(STAMP) $@
 
 $(SYNTH_NETLIST): $(BUILD)/synth/inputs.sha
 	@rm -rf $(@D)/stages $(@D)/hints
@@ -69,61 +92,61 @@ $(SYNTH_NETLIST): $(BUILD)/synth/inputs.sha
 	echo "synth: $$(( $$(date +%s) - start )) s"
 
 $(BUILD)/floorplan/inputs.sha: $(SYNTH_NETLIST) FORCE
-	@sha256sum $< flow/floorplan.tcl $(KIT) flow/settings/floorplan.tcl flow/settings/scan.tcl | $(STAMP) $@
+	@{ $(GRADE_INPUTS) sha256sum $< flow/floorplan.tcl $(KIT) $(PIN_SOURCE) $(call settings,floorplan scan); } | $(STAMP) $@
 
 $(BUILD)/floorplan/floorplan.odb: $(BUILD)/floorplan/inputs.sha
-	$(call run_stage,floorplan,NETLIST=$(SYNTH_NETLIST))
+	$(call run_stage,floorplan,NETLIST=$(SYNTH_NETLIST) PIN_SOURCE=$(PIN_SOURCE))
 
 $(BUILD)/pdn/inputs.sha: $(BUILD)/floorplan/floorplan.odb FORCE
-	@sha256sum $< flow/pdn.tcl $(KIT) flow/settings/floorplan.tcl flow/settings/pdn.tcl | $(STAMP) $@
+	@{ $(GRADE_INPUTS) sha256sum $< flow/pdn.tcl $(KIT) $(call settings,floorplan pdn); } | $(STAMP) $@
 
 $(BUILD)/pdn/pdn.odb: $(BUILD)/pdn/inputs.sha
 	$(call run_stage,pdn,INPUT_DB=$(BUILD)/floorplan/floorplan.odb)
 
 $(BUILD)/scan_swap/inputs.sha: $(BUILD)/pdn/pdn.odb FORCE
-	@sha256sum $< flow/scan_swap.tcl $(KIT) | $(STAMP) $@
+	@{ $(GRADE_INPUTS) sha256sum $< flow/scan_swap.tcl $(KIT); } | $(STAMP) $@
 
 $(BUILD)/scan_swap/scan_swap.odb: $(BUILD)/scan_swap/inputs.sha
 	$(call run_stage,scan_swap,INPUT_DB=$(BUILD)/pdn/pdn.odb)
 
 $(BUILD)/place_global/inputs.sha: $(BUILD)/scan_swap/scan_swap.odb FORCE
-	@sha256sum $< flow/place_global.tcl $(OPEN_STAGE) flow/settings/place.tcl | $(STAMP) $@
+	@{ $(GRADE_INPUTS) sha256sum $< flow/place_global.tcl $(OPEN_STAGE) $(call settings,place); } | $(STAMP) $@
 
 $(BUILD)/place_global/place_global.odb: $(BUILD)/place_global/inputs.sha
 	$(call run_stage,place_global,INPUT_DB=$(BUILD)/scan_swap/scan_swap.odb FLOW_SDC=$(FLOW_SDC))
 
 $(BUILD)/scan_stitch/inputs.sha: $(BUILD)/place_global/place_global.odb FORCE
-	@sha256sum $< flow/scan_stitch.tcl $(OPEN_STAGE) flow/settings/scan.tcl | $(STAMP) $@
+	@{ $(GRADE_INPUTS) sha256sum $< flow/scan_stitch.tcl $(OPEN_STAGE) $(call settings,scan); } | $(STAMP) $@
 
 $(BUILD)/scan_stitch/scan_stitch.odb: $(BUILD)/scan_stitch/inputs.sha
 	$(call run_stage,scan_stitch,INPUT_DB=$(BUILD)/place_global/place_global.odb FLOW_SDC=$(FLOW_SDC))
 
 $(BUILD)/place_detail/inputs.sha: $(BUILD)/scan_stitch/scan_stitch.odb FORCE
-	@sha256sum $< flow/place_detail.tcl $(OPEN_STAGE) flow/settings/repair.tcl | $(STAMP) $@
+	@{ $(GRADE_INPUTS) sha256sum $< flow/place_detail.tcl $(OPEN_STAGE) $(call settings,repair); } | $(STAMP) $@
 
 $(BUILD)/place_detail/place_detail.odb: $(BUILD)/place_detail/inputs.sha
 	$(call run_stage,place_detail,INPUT_DB=$(BUILD)/scan_stitch/scan_stitch.odb FLOW_SDC=$(FLOW_SDC))
 
 $(BUILD)/cts/inputs.sha: $(BUILD)/place_detail/place_detail.odb FORCE
-	@sha256sum $< flow/cts.tcl $(OPEN_STAGE) flow/settings/repair.tcl flow/settings/cts.tcl | $(STAMP) $@
+	@{ $(GRADE_INPUTS) sha256sum $< flow/cts.tcl $(OPEN_STAGE) $(call settings,repair cts); } | $(STAMP) $@
 
 $(BUILD)/cts/cts.odb: $(BUILD)/cts/inputs.sha
 	$(call run_stage,cts,INPUT_DB=$(BUILD)/place_detail/place_detail.odb FLOW_SDC=$(FLOW_SDC))
 
 $(BUILD)/route_global/inputs.sha: $(BUILD)/cts/cts.odb FORCE
-	@sha256sum $< flow/route_global.tcl $(OPEN_STAGE) flow/settings/repair.tcl flow/settings/route.tcl | $(STAMP) $@
+	@{ $(GRADE_INPUTS) sha256sum $< flow/route_global.tcl $(OPEN_STAGE) $(call settings,repair route); } | $(STAMP) $@
 
 $(BUILD)/route_global/route_global.odb: $(BUILD)/route_global/inputs.sha
 	$(call run_stage,route_global,INPUT_DB=$(BUILD)/cts/cts.odb FLOW_SDC=$(FLOW_SDC))
 
 $(BUILD)/route_detail/inputs.sha: $(BUILD)/route_global/route_global.odb FORCE
-	@sha256sum $< flow/route_detail.tcl $(OPEN_STAGE) flow/settings/route.tcl | $(STAMP) $@
+	@{ $(GRADE_INPUTS) sha256sum $< flow/route_detail.tcl $(OPEN_STAGE) $(call settings,route); } | $(STAMP) $@
 
 $(BUILD)/route_detail/route_detail.odb: $(BUILD)/route_detail/inputs.sha
 	$(call run_stage,route_detail,INPUT_DB=$(BUILD)/route_global/route_global.odb FLOW_SDC=$(FLOW_SDC))
 
 $(BUILD)/eco/inputs.sha: $(BUILD)/route_detail/route_detail.odb FORCE
-	@sha256sum $< flow/eco.tcl $(OPEN_STAGE) flow/settings/repair.tcl flow/settings/route.tcl flow/settings/eco.tcl | $(STAMP) $@
+	@{ $(GRADE_INPUTS) sha256sum $< flow/eco.tcl $(OPEN_STAGE) $(call settings,repair route eco); } | $(STAMP) $@
 
 $(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.sha
 	$(call run_stage,eco,INPUT_DB=$(BUILD)/route_detail/route_detail.odb FLOW_SDC=$(FLOW_SDC))
@@ -269,6 +292,7 @@ reset-sim-fails:
 IR_STAGE ?= place_detail
 IR_DIR ?= build/ir
 IR_TEST ?= virus
+BENCH_ARGS ?=
 IR_DB = $(BUILD)/$(IR_STAGE)/$(IR_STAGE).odb
 IR_NETLIST = $(BUILD)/$(IR_STAGE)/$(IR_STAGE).v
 BENCH_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON))
@@ -282,12 +306,12 @@ $(IR_DIR)/bench/power_window: $(IR_DB) flow/ir/power_window.sv flow/ir/sim_model
 	  flow/ir/power_window.sv > $(IR_DIR)/bench.log 2>&1 || { grep -m 20 Error $(IR_DIR)/bench.log; exit 1; }
 
 $(IR_DIR)/%.vcd: $(IR_DIR)/bench/power_window
-	$< +test=$* > $(IR_DIR)/$*_figures.log 2>&1 || { tail -n 20 $(IR_DIR)/$*_figures.log; exit 1; }
+	$< +test=$* $(BENCH_ARGS) > $(IR_DIR)/$*_figures.log 2>&1 || { tail -n 20 $(IR_DIR)/$*_figures.log; exit 1; }
 	@! grep -m 10 ERROR $(IR_DIR)/$*_figures.log
 	from=$$(awk '$$1 == "FIGURE" && $$2 == "$*_from_ns" { print $$3 }' $(IR_DIR)/$*_figures.log); \
 	to=$$(awk '$$1 == "FIGURE" && $$2 == "$*_to_ns" { print $$3 }' $(IR_DIR)/$*_figures.log); \
 	test -n "$$from" -a -n "$$to" || { echo "test=$*: no FIGURE $*_from_ns and $*_to_ns"; exit 1; }; \
-	$< +test=$* +from_ns=$$from +to_ns=$$to +vcd=$@ > $(IR_DIR)/$*.log 2>&1
+	$< +test=$* $(BENCH_ARGS) +from_ns=$$from +to_ns=$$to +vcd=$@ > $(IR_DIR)/$*.log 2>&1
 	@! grep -m 10 ERROR $(IR_DIR)/$*.log
 	@grep 'power window' $(IR_DIR)/$*.log
 
@@ -325,26 +349,49 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 ci-signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(THREADS) --out $(BUILD)/ci
 
-# The three parts run side by side: release 1.0's sign-off checks, release 1.1's patched
-# bench on four threads of its own, and the flow with its checks. Run one after the other
-# they took over 19 minutes.
+# Five parts run side by side, each on its own share of the cores: release 1.0's sign-off
+# checks, the speed grade's, release 1.1's patched bench, and the flows of release 1.0 and of
+# the speed grade with their checks. Release 1.0's floorplan and the grade's sources come
+# first, since the grade keeps release 1.0's pins.
+CI_SHARES ?= sources=4 grade_sources=4 eco_bench=3 flow=2 grade_flow=2
+ci_threads = $(patsubst $(1)=%,%,$(filter $(1)=%,$(CI_SHARES)))
+
+# prints a part's results and leaves a failure in status: $(call ci_report,TITLE,LOG)
+define ci_report
+	echo "$(1):"; \
+	grep -E '^(PASS|FAIL|ERROR|OPEN) |^SIGNOFF' $(2) || { tail -n 20 $(2); status=1; }
+endef
+
 ci: power-views
 	@mkdir -p $(BUILD)/checks
-	@$(MAKE) --no-print-directory eco-bench THREADS=4 > $(BUILD)/checks/eco_bench.log 2>&1 & eco_bench=$$!; \
-	$(MAKE) --no-print-directory ci-signoff > $(BUILD)/checks/ci_signoff.log 2>&1 & sources=$$!; \
+	@$(MAKE) --no-print-directory floorplan grade-source > $(BUILD)/checks/ci_start.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/checks/ci_start.log; exit 1; }
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory eco-bench THREADS=$(call ci_threads,eco_bench) > $(BUILD)/checks/eco_bench.log 2>&1 & eco_bench=$$!; \
+	$(MAKE) --no-print-directory ci-signoff THREADS=$(call ci_threads,sources) > $(BUILD)/checks/ci_signoff.log 2>&1 & sources=$$!; \
+	$(MAKE) --no-print-directory grade-bench THREADS=$(call ci_threads,grade_sources) > $(BUILD)/checks/grade_bench.log 2>&1 & grade_sources=$$!; \
+	$(MAKE) --no-print-directory grade-ci THREADS=$(call ci_threads,grade_flow) > $(BUILD)/checks/grade_flow.log 2>&1 & grade_flow=$$!; \
 	status=0; \
-	$(MAKE) ci-flow check-floorplan-fails CHECK_STAGE=scan_stitch && \
-	$(MAKE) scan-shift scan-shift-fails reset-sim reset-sim-fails SIM_STAGE=scan_stitch && \
-	$(MAKE) early EARLY_STAGE=scan_stitch && \
-	$(MAKE) equivalence PROOF_STAGE=scan_stitch || status=1; \
+	{ $(MAKE) ci-flow check-floorplan-fails CHECK_STAGE=scan_stitch THREADS=$(call ci_threads,flow) && \
+	  $(MAKE) scan-shift scan-shift-fails reset-sim reset-sim-fails SIM_STAGE=scan_stitch THREADS=$(call ci_threads,flow) && \
+	  $(MAKE) early EARLY_STAGE=scan_stitch THREADS=$(call ci_threads,flow) && \
+	  $(MAKE) equivalence PROOF_STAGE=scan_stitch THREADS=$(call ci_threads,flow); } || status=1; \
+	echo "release 1.0 flow: $$(( $$(date +%s) - start )) s"; \
+	wait $$grade_flow || status=1; \
+	echo "release 2.0 flow: ended by $$(( $$(date +%s) - start )) s"; \
+	sed -n '/^flow checks\|^floorplan check\|^scan shift\|^reset\|^SIGNOFF\|^eqcheck\|PASS\|FAIL/p' $(BUILD)/checks/grade_flow.log | tail -n 40; \
+	grep -q '^grade ci: passed' $(BUILD)/checks/grade_flow.log || { tail -n 20 $(BUILD)/checks/grade_flow.log; status=1; }; \
 	wait $$sources || status=1; \
-	echo "release 1.0 sign-off checks:"; \
-	grep -E '^(PASS|FAIL|ERROR|OPEN) |^SIGNOFF' $(BUILD)/checks/ci_signoff.log || { tail -n 20 $(BUILD)/checks/ci_signoff.log; status=1; }; \
+	echo "release 1.0 sign-off checks: ended by $$(( $$(date +%s) - start )) s"; \
+	$(call ci_report,release 1.0 sign-off checks,$(BUILD)/checks/ci_signoff.log); \
+	wait $$grade_sources || status=1; \
+	echo "release 2.0 sign-off checks: ended by $$(( $$(date +%s) - start )) s"; \
+	$(call ci_report,release 2.0 sign-off checks,$(BUILD)/checks/grade_bench.log); \
 	wait $$eco_bench || status=1; \
-	echo "release 1.1 bench:"; \
-	grep -E '^(PASS|FAIL|ERROR|OPEN) |^SIGNOFF' $(BUILD)/checks/eco_bench.log || { tail -n 20 $(BUILD)/checks/eco_bench.log; status=1; }; \
+	echo "release 1.1 bench: ended by $$(( $$(date +%s) - start )) s"; \
+	$(call ci_report,release 1.1 bench,$(BUILD)/checks/eco_bench.log); \
 	test $$status -eq 0; \
-	echo "ci: 10 passed, 0 failed"
+	echo "ci: 15 passed, 0 failed"
 
 # the whole sign-off of the final layout, then the project's own checks on it: floorplan,
 # utilization and Vt mix, skew and insertion delay, scan shift and reset on the routed netlist.
@@ -374,10 +421,11 @@ define signoff_level
 	done
 endef
 
-signoff: $(BUILD)/final/$(TOP).gds eco-signoff-inputs
+signoff: $(BUILD)/final/$(TOP).gds eco-signoff-inputs grade-signoff-inputs
 	@failed=0; \
 	$(call signoff_level,release 1.0,$(SIGNOFF_CONFIG),$(SIGNOFF_OUT),$(BUILD)/checks,$(MAKE) --no-print-directory,); \
 	$(call signoff_level,release 1.1 ($(ECO)),$(ECO_CONFIG),$(ECO_SIGNOFF_OUT),$(ECO_BUILD)/checks,$(ECO_MAKE),$(ECO)_); \
+	$(call signoff_level,release 2.0 ($(GRADE_NAME)),$(GRADE_CONFIG),$(GRADE_SIGNOFF_OUT),$(GRADE_BUILD)/checks,$(GRADE_MAKE),$(GRADE_NAME)_); \
 	exit $$failed
 
 eco-signoff: eco-signoff-inputs
@@ -388,9 +436,11 @@ eco-signoff: eco-signoff-inputs
 # the release bars on the same layout, in a folder of their own; nothing may be open
 RELEASE_OUT ?= build/signoff/release
 ECO_RELEASE_OUT ?= build/signoff/$(ECO)_release
-release: $(BUILD)/final/$(TOP).gds power-views views eco-signoff-inputs
+GRADE_RELEASE_OUT ?= build/signoff/$(GRADE_NAME)_release
+release: $(BUILD)/final/$(TOP).gds power-views views eco-signoff-inputs grade-signoff-inputs
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --release -j $(THREADS) --out $(RELEASE_OUT)
 	$(SIGNOFF) run $(ECO_CONFIG) --release -j $(THREADS) --out $(ECO_RELEASE_OUT)
+	$(SIGNOFF) run $(GRADE_CONFIG) --release -j $(THREADS) --out $(GRADE_RELEASE_OUT)
 
 # picture of the sign-off's own drop at each cell supply pin, drawn as the estimate's
 signoff-ir-map:

@@ -47,6 +47,7 @@ $(ECO_STAGE)/inputs.sha: $(RELEASE_BUILD)/eco/eco.odb eco-synth FORCE
 	  flow/settings/eco.tcl | $(STAMP) $@
 
 $(ECO_DB): $(ECO_STAGE)/inputs.sha
+	@test -z "$(CLK_PERIOD_PS)" || { echo "release 1.1's ECO is built at release 1.0's period only"; exit 1; }
 	python3 eco/netlist_diff.py $(RELEASE_BUILD)/eco/eco.v $(ECO_BUILD)/synth/$(TOP).v \
 	  --liberty $(SS_LIBS) --ignore-ports 'scan_out*' --layout-pins SI SE \
 	  -o $(ECO_STAGE)/plan.tcl --summary $(ECO_STAGE)/plan.json

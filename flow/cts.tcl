@@ -1,6 +1,6 @@
 source flow/open_stage.tcl
-source flow/settings/repair.tcl
-source flow/settings/cts.tcl
+load_settings repair
+load_settings cts
 
 set db [ord::get_db]
 set block [ord::get_db_block]

@@ -1,7 +1,7 @@
 source flow/kit.tcl
-source flow/settings/common.tcl
-source flow/settings/floorplan.tcl
-source flow/settings/scan.tcl
+load_settings common
+load_settings floorplan
+load_settings scan
 set_thread_count $::env(THREADS)
 set out $::env(STAGE_DIR)
 
@@ -96,33 +96,63 @@ foreach inst [$block getInsts] {
   create_blockage -region [list $west $south $east $north] -inst [$inst getName]
 }
 
-# scan pins on the west edge, one pair for each horizontal band of the core, chain 0 at the south
-set band_height [expr {($core_top - $core_y) / $scan_chains}]
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set y [expr {$core_y + ($chain + 0.5) * $band_height}]
-  place_pin -pin_name "scan_in\[$chain\]" -layer $pin_layer_horizontal -location [list 0 [expr {$y + 0.5}]] -force_to_die_boundary
-  place_pin -pin_name "scan_out\[$chain\]" -layer $pin_layer_horizontal -location [list 0 [expr {$y - 0.5}]] -force_to_die_boundary
-}
+# A build that must keep a released layout's pins (PIN_SOURCE, that layout's floorplan DEF)
+# takes every pin's layer, shape and place from it. Placed by interface instead, the pins
+# follow the netlist and move between builds.
+set pin_source [expr {[info exists ::env(PIN_SOURCE)] ? $::env(PIN_SOURCE) : ""}]
+if {$pin_source ne ""} {
+  set def [open $pin_source]
+  set text [read $def]
+  close $def
+  regexp {UNITS DISTANCE MICRONS (\d+)} $text -> def_units
+  set scale [expr {$dbu / $def_units}]
+  regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> pins
+  set copied 0
+  regsub -all {\n\s+- (?=\S+ \+ NET)} $pins "\x01" pins
+  foreach entry [lrange [split $pins "\x01"] 1 end] {
+    if {![regexp {^\s*(\S+) \+ NET} $entry -> name]} continue
+    regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $entry -> layer x1 y1 x2 y2
+    regexp {\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;} $entry -> status x y
+    set bterm [$block findBTerm $name]
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[[ord::get_db] getTech] findLayer $layer] \
+      [expr {($x + $x1) * $scale}] [expr {($y + $y1) * $scale}] [expr {($x + $x2) * $scale}] [expr {($y + $y2) * $scale}]
+    $bpin setPlacementStatus [expr {$status eq "FIXED" ? "FIRM" : $status}]
+    incr copied
+  }
+  if {$copied != [llength [$block getBTerms]]} {
+    error "pins: $copied copied from $pin_source for [llength [$block getBTerms]] ports"
+  }
+  puts "pins: $copied copied from $pin_source"
+} else {
+  # scan pins on the west edge, one pair for each horizontal band of the core, chain 0 at the south
+  set band_height [expr {($core_top - $core_y) / $scan_chains}]
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set y [expr {$core_y + ($chain + 0.5) * $band_height}]
+    place_pin -pin_name "scan_in\[$chain\]" -layer $pin_layer_horizontal -location [list 0 [expr {$y + 0.5}]] -force_to_die_boundary
+    place_pin -pin_name "scan_out\[$chain\]" -layer $pin_layer_horizontal -location [list 0 [expr {$y - 0.5}]] -force_to_die_boundary
+  }
 
-# clock in the middle of the west edge, on the centre line of the strip
-place_pin -pin_name clk -layer $pin_layer_horizontal -location [list 0 [expr {($core_y + $core_top) / 2.0}]] -force_to_die_boundary
+  # clock in the middle of the west edge, on the centre line of the strip
+  place_pin -pin_name clk -layer $pin_layer_horizontal -location [list 0 [expr {($core_y + $core_top) / 2.0}]] -force_to_die_boundary
 
-# the other pins by interface, each group on its own stretch of edge
-foreach {ports edge span} $pin_regions {
-  lassign $span from to
-  set names {}
-  foreach pattern $ports {
-    foreach port [get_ports $pattern] {
-      set name [get_full_name $port]
-      if {![regexp {^(scan_in|scan_out|clk$)} $name]} {
-        lappend names $name
+  # the other pins by interface, each group on its own stretch of edge
+  foreach {ports edge span} $pin_regions {
+    lassign $span from to
+    set names {}
+    foreach pattern $ports {
+      foreach port [get_ports $pattern] {
+        set name [get_full_name $port]
+        if {![regexp {^(scan_in|scan_out|clk$)} $name]} {
+          lappend names $name
+        }
       }
     }
+    set offset [expr {$edge in {top bottom} ? $core_x : $core_y}]
+    set_io_pin_constraint -pin_names $names -region "$edge:[expr {$offset + $from}]-[expr {$offset + $to}]"
   }
-  set offset [expr {$edge in {top bottom} ? $core_x : $core_y}]
-  set_io_pin_constraint -pin_names $names -region "$edge:[expr {$offset + $from}]-[expr {$offset + $to}]"
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 }
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $macro_halo -halo_width_y $macro_halo

@@ -1,6 +1,6 @@
 source flow/kit.tcl
-source flow/settings/common.tcl
-source flow/settings/ir.tcl
+load_settings common
+load_settings ir
 set_thread_count $::env(THREADS)
 set out $::env(IR_DIR)
 

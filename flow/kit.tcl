@@ -27,3 +27,14 @@ set cell_lefs [list \
   $kit_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 set sram_lefs [lmap master $sram_masters { string cat $kit_dir/lef/$master.lef }]
 set rc_script $kit_dir/setRC.tcl
+
+# a stage's settings, then a speed grade's own values for that stage where its build names a
+# folder of them (GRADE_SETTINGS)
+proc load_settings {args} {
+  foreach name $args {
+    uplevel #0 [list source flow/settings/$name.tcl]
+    if {[info exists ::env(GRADE_SETTINGS)] && [file exists $::env(GRADE_SETTINGS)/$name.tcl]} {
+      uplevel #0 [list source $::env(GRADE_SETTINGS)/$name.tcl]
+    }
+  }
+}

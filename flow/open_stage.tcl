@@ -1,5 +1,5 @@
 source flow/kit.tcl
-source flow/settings/common.tcl
+load_settings common
 set_thread_count $::env(THREADS)
 set out $::env(STAGE_DIR)
 

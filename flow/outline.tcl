@@ -1,6 +1,6 @@
 source flow/kit.tcl
-source flow/settings/common.tcl
-source flow/settings/floorplan.tcl
+load_settings common
+load_settings floorplan
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $sram_lefs] {

@@ -1,7 +1,7 @@
 source flow/kit.tcl
-source flow/settings/common.tcl
-source flow/settings/floorplan.tcl
-source flow/settings/pdn.tcl
+load_settings common
+load_settings floorplan
+load_settings pdn
 set_thread_count $::env(THREADS)
 set out $::env(STAGE_DIR)
 

@@ -1,5 +1,5 @@
 source flow/open_stage.tcl
-source flow/settings/repair.tcl
+load_settings repair
 
 # port buffers
 # A port that meets logic gets a buffer at its pin. The port keeps its net, and the logic

@@ -1,5 +1,5 @@
 source flow/open_stage.tcl
-source flow/settings/place.tcl
+load_settings place
 
 global_placement -timing_driven -density $place_density
 

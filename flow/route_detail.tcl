@@ -1,5 +1,5 @@
 source flow/open_stage.tcl
-source flow/settings/route.tcl
+load_settings route
 
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)

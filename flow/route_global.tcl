@@ -1,6 +1,6 @@
 source flow/open_stage.tcl
-source flow/settings/repair.tcl
-source flow/settings/route.tcl
+load_settings repair
+load_settings route
 
 # port budgets follow the tree
 set ::clock_tree_built 1

@@ -1,5 +1,5 @@
 source flow/open_stage.tcl
-source flow/settings/scan.tcl
+load_settings scan
 
 set block [ord::get_db_block]
 

@@ -75,9 +75,10 @@ $(VIEWS_DEF): $(VIEWS_DB) ;
 $(VIEWS)/$(TOP)_%.lib: $(call view_spef,%) $(VIEWS_DB) flow/views/liberty.tcl constraints/func.sdc $(VIEW_KIT)
 	$(call run_view,liberty,liberty_$*,VIEWS_CORNER=$* VIEWS_SDC=constraints/func.sdc VIEWS_SPEF=$< VIEWS_LIB=$@)
 
+# a speed grade's constraints carry its period in place of the default
 $(VIEWS)/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
-	cp $< $@
+	sed $(if $(CLK_PERIOD_PS),-e 's/^set clk_period [0-9]*$$/set clk_period $(CLK_PERIOD_PS)/') $< > $@
 
 # drop, worst instances and map of the sign-off's IR check, and the workload's activity,
 # from a whole sign-off run of the same GDS

@@ -1,6 +1,6 @@
 source flow/kit.tcl
-source flow/settings/common.tcl
-source flow/settings/cts.tcl
+load_settings common
+load_settings cts
 set_thread_count $::env(THREADS)
 set corner $::env(CHECK_CORNER)
 

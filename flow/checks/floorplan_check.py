@@ -5,12 +5,12 @@ import re
 import subprocess
 import sys
 
-SETTINGS = ["flow/kit.tcl", "flow/settings/common.tcl", "flow/settings/floorplan.tcl",
-            "flow/settings/scan.tcl"]
+SETTINGS = ["common", "floorplan", "scan"]
 
 # the settings are Tcl; tclsh flattens the ones the checks need into lines of words
 DUMP = r"""
-foreach file $argv { source $file }
+source flow/kit.tcl
+load_settings {*}$argv
 foreach name {site_width row_height core_sites core_rows core_margin target_utilization
               utilization_tolerance target_aspect zone_density_limit macro_halo scan_chains
               map_master queue_master store_master signal_layers top_signal_layer
