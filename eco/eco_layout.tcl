@@ -1,7 +1,7 @@
 source flow/open_stage.tcl
-source flow/settings/repair.tcl
-source flow/settings/route.tcl
-source flow/settings/eco.tcl
+load_settings repair
+load_settings route
+load_settings eco
 
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
