@@ -2,8 +2,8 @@
 Design review
 =============
 
-The plan was reviewed twice by reviewers who had no part in it and were given
-only the requirements and the plan. Each finding below gives the failing case
+The plan was reviewed twice, and the speed grade's plan once, by reviewers who
+had no part in it and were given only the requirements and the plan. Each finding below gives the failing case
 they showed, its severity, the fix now in the specification and the test or run
 that covers it. Bench runs are named by their plusargs (``test=NAME``).
 
@@ -180,6 +180,77 @@ Second review
        point, and ``test=order`` writes the map while a cluster is in the
        engine and accepts any of the four mixtures of old and new nodes in
        lookups A and B
+
+Review of the 1002 MHz speed grade
+==================================
+
+The speed grade (release 2.0) was reviewed before its work began by one
+reviewer who had no part in its plan, against the requirements, the plan, both
+limits files and the work order, for ordinary operation, limits and mode
+changes, and the budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 16
+     - Built in release 1.1's patched copy, with a change of its own as a
+       second patch there, the grade would make 1.1's equivalence and RTL
+       checks compare 1.1's netlist with changed RTL, or apply the clamp patch
+       twice and have it rejected.
+     - serious
+     - The grade has its own copy of release 1.0's sources in its own build
+       folder (``build/medora_trf_1002``), with the clamp patch applied and any
+       patch of its own after it (``speed/speed.mk``).
+     - ``make signoff``, which rebuilds releases 1.0 and 1.1 byte-identical and
+       signs both off after the grade is built
+   * - 17
+     - The plan let the power grid change, but release 1.0's abstract gives the
+       M8 and M9 straps as the VDD and VSS pins, so an extra top strap gives a
+       part that does not drop in while every check passes.
+     - serious
+     - M8, V8 and M9 stay as in release 1.0, and the grid may change only on
+       M7 and below. The grade's LEF is held against release 1.0's committed
+       abstract by ``[[rebuilt]]``, and ``[frozen]`` keeps ports, pins, pin
+       order and outline. At about 43.4 mW the drop rises only to about 1.6%.
+     - the grade's ``rebuilt``, ``frozen`` and ``ir`` checks
+   * - 18
+     - The locked pending list had not been written with the bench and patch
+       it belongs to, so the bench would not have been locked.
+     - serious
+     - The bench, the clamp patch and a pending list of one row ``*`` are
+       locked, and a trial list with rows under both names passes the lock.
+     - the ``lock`` check of every run
+   * - 19
+     - The start was taken from release 1.0's +32.3 ps, about -9 ps at 998 ps,
+       where release 1.1's +30.0 ps gives about -11 ps. On ASAP7 the gap
+       between global-route and routed slack is larger than the gap to close,
+       so trials judged at global route alone cannot be ranked.
+     - minor
+     - The first trial is carried through routing and extraction to measure
+       that offset, later trials are judged at global route with it, and the
+       chosen one is confirmed routed.
+     - runs/speed_plan.rst and runs/speed_trial_1.rst
+   * - 20
+     - CI, near 20 minutes with one flow and one proof, gains a second flow,
+       proof, early run and mutant pass, about 35 to 40 minutes in series.
+     - minor
+     - The two flows and proofs run side by side on their own share of the
+       cores, and CI is measured on a clean checkout at the first landing with
+       the split recorded.
+     - the CI time in the README
+   * - 21
+     - The limits called ``cells`` a ceiling, where the size check allows 1.5
+       times it. The 962 MHz limits have the same wording.
+     - minor
+     - The grade's limits are corrected. The released limits cannot change, so
+       the documents give the real ceiling, 150,000 cells for every release.
+     - the size check's figure in runs/speed_trial_1.rst
 
 Coverage of the findings
 ========================
