@@ -2,11 +2,14 @@
 set -e
 file=$1
 mkdir -p "$(dirname "$file")"
-cat > "$file.new"
+
+# makes that run side by side may stamp the same inputs, so each writes a file of its own
+new=$(mktemp "$file.XXXXXX")
+cat > "$new"
 
 # the stamp only gets a new date when the content of the inputs has changed
-if cmp -s "$file.new" "$file"; then
-  rm -f "$file.new"
+if cmp -s "$new" "$file"; then
+  rm -f "$new"
 else
-  mv "$file.new" "$file"
+  mv "$new" "$file"
 fi
