@@ -28,6 +28,12 @@ if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin || $elect
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin
 
+  # hold cells on SRAM inputs can land tens of microns from the pin, and only a second
+  # repair of slew and capacitance buffers the wire they leave
+  if {$eco_repair_after_hold} {
+    repair_design
+  }
+
   # every routed cell stays where it is; only new and resized cells are placed
   set touched {}
   set locked {}

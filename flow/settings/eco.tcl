@@ -2,3 +2,6 @@
 # hold is judged at FF with the sign-off's 8 ps of uncertainty already in the constraints
 set eco_setup_margin 0
 set eco_hold_margin 2
+
+# a second repair of slew and capacitance after the hold repair (release 1.0 has none)
+set eco_repair_after_hold 0
