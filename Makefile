@@ -353,7 +353,7 @@ ci-signoff:
 # checks, the speed grade's, release 1.1's patched bench, and the flows of release 1.0 and of
 # the speed grade with their checks. Release 1.0's floorplan and the grade's sources come
 # first, since the grade keeps release 1.0's pins.
-CI_SHARES ?= sources=4 grade_sources=4 eco_bench=3 flow=2 grade_flow=2
+CI_SHARES ?= sources=6 grade_sources=6 eco_bench=3 flow=2 grade_flow=2
 ci_threads = $(patsubst $(1)=%,%,$(filter $(1)=%,$(CI_SHARES)))
 
 # prints a part's results and leaves a failure in status: $(call ci_report,TITLE,LOG)
