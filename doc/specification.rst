@@ -878,6 +878,11 @@ block takes max(II, P / n) cycles per cluster.
 
 One track alone gets one cluster every P cycles.
 
+The 1002 MHz speed grade (release 2.0) has the same RTL, four lanes and the
+same cycle counts, so it takes one cluster every eight cycles, 125 M clusters
+per second, and its refit loop is the same 31 cycles (30.9 ns against 32.2 ns at
+962 MHz).
+
 Track store and output
 ======================
 
@@ -997,7 +1002,7 @@ exactly one live clock.
    * - func
      - 0
      - 0
-     - clk, 1039 ps
+     - clk, 1039 ps (998 ps in the 1002 MHz speed grade)
    * - shift
      - 1
      - 1
