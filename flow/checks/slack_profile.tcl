@@ -43,7 +43,10 @@ foreach path $ends {
   }
 }
 
-puts "slack profile: [llength $ends] endpoints within $limit_ps ps"
+# find_timing_paths leaves out the set_max_delay bound of rst_n under -slack_max, so the worst
+# slack of every path is printed apart
+puts "slack profile: worst slack [format %.1f [worst_slack -max]] ps, bounds included"
+puts "slack profile: [llength $ends] endpoints of clocked paths within $limit_ps ps"
 foreach threshold {0 20 50} {
   puts [format "endpoints below %2d ps: %d" $threshold [dict get $below $threshold]]
 }
