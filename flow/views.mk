@@ -78,7 +78,7 @@ $(VIEWS)/$(TOP)_%.lib: $(call view_spef,%) $(VIEWS_DB) flow/views/liberty.tcl co
 # a speed grade's constraints carry its period in place of the default
 $(VIEWS)/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
-	sed $(if $(CLK_PERIOD_PS),-e 's/^set clk_period [0-9]*$$/set clk_period $(CLK_PERIOD_PS)/') $< > $@
+	sed -e '$(if $(CLK_PERIOD_PS),s/^set clk_period [0-9]*$$/set clk_period $(CLK_PERIOD_PS)/)' $< > $@
 
 # drop, worst instances and map of the sign-off's IR check, and the workload's activity,
 # from a whole sign-off run of the same GDS
