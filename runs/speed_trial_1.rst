@@ -6,7 +6,8 @@ Trial 1 carries the fixes of the measured start (``runs/speed_plan.rst``) throug
 the whole flow at 998 ps: synthesis and every repair at the new period, with
 10 ps of setup margin before routing. It met setup with room to spare. Two
 further runs changed only what the first one showed: the pins, and the hold
-margin of the ECO stage on the routed database. Every figure below is from
+margin of the ECO stage on the routed database, which the utilization then
+bounded. Every figure below is from
 ``signoff run --only slack,electrical`` (and ``clocks`` for trial 1a) on the
 run's final database, in a folder of its own, unless it says the flow.
 
@@ -120,6 +121,35 @@ rebuild stays byte-identical). It resized the four drivers:
    PASS  slack        36 of 36 items passed, 194 s
    figures: period_ns=0.998 setup_slack_ns=0.035195 hold_slack_ns=0.013193
 
+Utilization
+===========
+
+The floorplan check on that database failed on one item:
+
+::
+
+   FAIL  utilization        56.0% (cells 9411 um2, macros 7326 um2) against 53% +- 3
+
+The 1,520 hold cells had taken the routed utilization from 55.75% to 56.05%,
+past the check's 56%. The repair overshoots: every margin tried left about
+12.5 ps at the worst end, since most of the cells go on the many track store
+paths between 8 and 10 ps. A margin of 10 ps took 1,242 cells and 55.9986%, and
+9.7 ps, just above release 1.0's +9.6 ps, took 1,155 cells and 55.98%, which the
+grade keeps (commit ``f5b78c8``):
+
+::
+
+   PASS  electrical   13 of 13 items passed, 322 s
+   PASS  slack        36 of 36 items passed, 322 s
+   figures: period_ns=0.998 setup_slack_ns=0.035195 hold_slack_ns=0.012137
+
+   PASS  utilization        56.0% (cells 9389 um2, macros 7326 um2) against 53% +- 3
+   PASS  vt mix             SLVT on 14.0% of 73812 cells (limit 35%)
+
+The grade stands 0.02 points inside the check's bound, where release 1.0 stands
+0.4 points inside it. Area recovery with the setup slack in hand (over 58 ps on
+every clocked path) would give more room, and was not tried.
+
 Before and after
 ================
 
@@ -130,7 +160,7 @@ Before and after
      - release 1.1 at 998 ps
      - trial 1a
      - trial 1b
-     - ECO stage, final
+     - ECO stage at 9.7 ps, final
    * - worst setup (ps), every path
      - -11.0
      - +30.7
@@ -150,7 +180,7 @@ Before and after
      - +9.6
      - +9.8
      - +8.0
-     - +13.2
+     - +12.1
    * - slew, capacitance, fanout
      - pass
      - pass
@@ -165,7 +195,12 @@ Before and after
      - 16,618 um2
      - 16,575 um2
      - 16,648 um2
-     - 16,736 um2
+     - 16,715 um2
+   * - utilization of the core (from that area)
+     - 55.65%
+     - 55.51%
+     - 55.75%
+     - 55.98%
 
 The final database is the one that the whole sign-off judges in
 ``runs/speed_signoff.rst``.
