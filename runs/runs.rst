@@ -192,3 +192,44 @@ built.
      - 0
      - 16,493 (1.0: 16,484)
      - eco1.rst
+   * - speed grade start
+     - ``13d1e06``
+     - release 1.1's final database timed at 998 ps by the sign-off (``--only slack``)
+     - -11.0
+     - -30.0
+     - +9.6
+     - none left by the router
+     - 0
+     - 16,618 (flow)
+     - speed_plan.rst
+   * - speed grade trial 1a
+     - ``369a53a`` without the pin copy
+     - whole flow at 998 ps, sign-off slack, electrical and clocks
+     - +30.7
+     - 0
+     - +9.8
+     - not kept
+     - not kept
+     - 16,575 (flow)
+     - speed_trial_1.rst
+   * - speed grade trial 1b
+     - ``369a53a``
+     - whole flow at 998 ps with release 1.0's pins, sign-off slack
+     - +35.2
+     - 0
+     - +8.0
+     - none left by the router (5 tracks at global route)
+     - 16 router markers at the macro edges
+     - 16,648 (flow)
+     - speed_trial_1.rst
+   * - speed grade, ECO stage hold margin
+     - ``c22e3d9``, then ``f5b78c8``
+     - ECO stage on the routed database at 11 ps (utilization 56.05%, floorplan check
+       fails), then at 9.7 ps; sign-off slack and electrical
+     - +35.2
+     - 0
+     - +13.2, then +12.1
+     - none left by the router (5 tracks at global route)
+     - 16 router markers at the macro edges
+     - 16,736, then 16,715 (flow)
+     - speed_trial_1.rst
