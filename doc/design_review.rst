@@ -207,8 +207,9 @@ changes, and the budgets.
      - The grade has its own copy of release 1.0's sources in its own build
        folder (``build/medora_trf_1002``), with the clamp patch applied and any
        patch of its own after it (``speed/speed.mk``).
-     - ``make signoff``, which rebuilds releases 1.0 and 1.1 byte-identical and
-       signs both off after the grade is built
+     - ``make signoff``, which builds the grade first and then rebuilds
+       releases 1.0 and 1.1 byte-identical and signs both off (sign-off 8,
+       runs/speed_signoff.rst)
    * - 17
      - The plan let the power grid change, but release 1.0's abstract gives the
        M8 and M9 straps as the VDD and VSS pins, so an extra top strap gives a
@@ -250,7 +251,7 @@ changes, and the budgets.
      - minor
      - The grade's limits are corrected. The released limits cannot change, so
        the documents give the real ceiling, 150,000 cells for every release.
-     - the size check's figure in runs/speed_trial_1.rst
+     - the size check's figure in runs/speed_signoff.rst
 
 Coverage of the findings
 ========================
