@@ -21,7 +21,7 @@ Ports
      - in
      - 1
      - west
-     - 962 MHz (1039 ps in the constraints)
+     - 962 MHz (1039 ps in the constraints); 1002 MHz (998 ps) in release 2.0
    * - rst_n
      - in
      - 1
@@ -164,7 +164,9 @@ A configuration packet that writes a negative value to a variance or noise
 register is accepted like any other configuration packet. Nothing else is seen
 at the ports, because no flag, count or output word reports the clamp. It shows
 only in the fits that follow, which use zero in place of the written value. This
-is the behaviour of release 1.1. Release 1.0 stores the value as written.
+is the behaviour of releases 1.1 and 2.0. Release 1.0 stores the value as
+written. Release 2.0 runs ``clk`` at 998 ps and behaves at the ports exactly as
+release 1.1, cycle for cycle.
 
 Where requests meet
 ===================
