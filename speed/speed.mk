@@ -60,7 +60,8 @@ GRADE_CI_CHECKS ?= lock,design,bench,coverage,mutants
 grade-bench: $(GRADE_DESIGN) power-views
 	$(SIGNOFF) run $(GRADE_CONFIG) --only $(GRADE_CI_CHECKS) -j $(THREADS) --out $(GRADE_BUILD)/ci
 
-grade-signoff-inputs: $(GRADE_DESIGN) $(RELEASE_PINS) power-views
+# the frozen table compares the grade with release 1.0's final DEF
+grade-signoff-inputs: $(GRADE_DESIGN) $(RELEASE_PINS) build/$(TOP)/final/$(TOP).gds power-views
 	@$(GRADE_MAKE) gds views
 
 grade-signoff: grade-signoff-inputs
