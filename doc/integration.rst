@@ -326,10 +326,56 @@ that of 1.0, so a chip floorplan made with 1.0 takes 1.1 unchanged. The parasiti
 (the kit has one set of extraction rules, and the sign-off times that one file at
 every corner), and its three timing models are built on it.
 
+Release 2.0
+-----------
+
+Release 2.0 is the 1002 MHz speed grade of release 1.1: ``clk`` at 998 ps, the same
+function, four lanes and one cluster every eight cycles (125 M clusters/s). It drops
+into the slot of release 1.0. Die, core, pins with their layers, shapes and order, and
+the M8 and M9 supply straps are release 1.0's, and its LEF abstract is byte-identical
+with ``views/medora_trf.lef``, so a chip floorplan made with release 1.0 takes it
+unchanged. The port budgets of the table above hold unchanged, since the neighbours'
+delays are absolute. Its timing models are committed in ``views/release_2.0/`` and built
+by ``make grade-views``, with one SPEF from the sign-off's parasitics, as for 1.1. The
+package's bump phase of section Supply holds too: the IR estimate of the grade finds its
+worst phases at the same places (VDD pads at x = 97, 197 and 297 um, VSS at 94, 194 and
+294 um).
+
+Its clock tree is its own, built with release 1.0's trunk and taps. On the grade's final
+database the project's clock check reads these figures (``make grade-own-clock``, the
+database of ``runs/speed_trial_1.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - mean insertion
+     - spread of the register arrivals
+     - skew
+     - port registers, worst from the mean
+   * - SS
+     - 359.5 ps
+     - 337.8 to 389.1 ps
+     - 51.3 ps
+     - +29.5 ps (limit 49.9)
+   * - TT
+     - 268.9 ps
+     - 251.3 to 293.7 ps
+     - 42.3 ps
+     - +24.7 ps (limit 49.9)
+
+The power virus at 998 ps draws 43.13 mW at TT, of which 23.25 mW in the SRAMs
+(sign-off 9, ``runs/speed_signoff.rst``), and the static drop at the worst bump phase is
+1.52% on VDD and 1.31% on VSS against 2.4%, with the hot spot at the west end beside the
+clock root, as in release 1.0. Release 2.0 is signed off check by check in sign-off 9,
+whose frozen check ran alone after the whole run (section Not signed off).
+
 Not signed off
 ==============
 
-Nothing is open. Sign-off 6 (commit ``f74d725``) gives SIGNOFF PASS, and the
+Release 2.0 has passed every check of its sign-off and the project's four own checks,
+the frozen check in a run of its own after sign-off 9, so no single run has yet given
+SIGNOFF PASS for it. Nothing else is open. Sign-off 6 (commit ``f74d725``) gives SIGNOFF PASS, and the
 project's floorplan, clock, scan shift and reset checks pass on the same layout.
 Sign-off 7 (commit ``0b0a99f``) gives SIGNOFF PASS for release 1.0 rebuilt and for
 release 1.1, and the same checks pass on both layouts. Release 1.1's worst setup

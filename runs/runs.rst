@@ -233,3 +233,26 @@ built.
      - 16 router markers at the macro edges
      - 16,736, then 16,715 (flow)
      - speed_trial_1.rst
+   * - sign-off 8
+     - ``1d506ce``
+     - ``make signoff`` from a clean checkout: releases 1.0 and 1.1 rebuilt byte-identical
+       and signed off; stopped at the speed grade's level (floorplan check failing on the
+       layout of that commit)
+     - +32.3 (1.1: +30.0)
+     - 0
+     - +9.6
+     - none left by the router
+     - 0
+     - 16,484 (1.1: 16,493)
+     - speed_signoff.rst
+   * - sign-off 9 (release 2.0)
+     - ``478ac7d``
+     - ``make grade-signoff`` from a clean checkout: 28 checks and four own checks pass,
+       frozen could not start (release 1.0's DEF not built), then passes alone
+     - +35.2
+     - 0
+     - +12.1
+     - none left by the router (5 tracks at global route)
+     - 0
+     - 16,591 (sign-off's cell and macro area)
+     - speed_signoff.rst
