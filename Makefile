@@ -49,7 +49,7 @@ export THREADS
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 SS_LIBS = $(shell echo 'source flow/kit.tcl; puts [kit_libs SS]' | tclsh)
 STAMP := flow/stamp.sh
-KIT = flow/kit.tcl $(call settings,common)
+KIT = flow/kit.tcl tools/router_options.tcl $(call settings,common)
 OPEN_STAGE := flow/open_stage.tcl $(KIT) $(FLOW_SDC)
 
 # a stage runs its script from the repository root, logs to its folder and reports its time
@@ -134,7 +134,7 @@ $(BUILD)/cts/cts.odb: $(BUILD)/cts/inputs.sha
 	$(call run_stage,cts,INPUT_DB=$(BUILD)/place_detail/place_detail.odb FLOW_SDC=$(FLOW_SDC))
 
 $(BUILD)/route_global/inputs.sha: $(BUILD)/cts/cts.odb FORCE
-	@{ $(GRADE_INPUTS) sha256sum $< flow/route_global.tcl $(OPEN_STAGE) $(call settings,repair route); } | $(STAMP) $@
+	@{ $(GRADE_INPUTS) sha256sum $< flow/route_global.tcl flow/recover.tcl $(OPEN_STAGE) $(call settings,repair route); } | $(STAMP) $@
 
 $(BUILD)/route_global/route_global.odb: $(BUILD)/route_global/inputs.sha
 	$(call run_stage,route_global,INPUT_DB=$(BUILD)/cts/cts.odb FLOW_SDC=$(FLOW_SDC))

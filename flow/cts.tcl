@@ -204,7 +204,7 @@ report_worst_slack -min
 # cells moved by the tree, clock gates among them, leave long nets behind
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -19,14 +19,14 @@ puts "eco: before, setup [format %.2f $setup_slack] ps, hold [format %.2f $hold_
 if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin || $electrical > 0} {
   set before {}
   foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
 
   remove_fillers
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $eco_setup_margin
-  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_options
 
   # hold cells on SRAM inputs can land tens of microns from the pin, and only a second
   # repair of slew and capacitance buffers the wire they leave
@@ -39,7 +39,8 @@ if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin || $elect
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+    if {[dict exists $before $name]
+        && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
       if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst

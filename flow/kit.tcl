@@ -28,6 +28,9 @@ set cell_lefs [list \
 set sram_lefs [lmap master $sram_masters { string cat $kit_dir/lef/$master.lef }]
 set rc_script $kit_dir/setRC.tcl
 
+# options that only the router spells its own way
+source tools/router_options.tcl
+
 # a stage's settings, then a speed grade's own values for that stage where its build names a
 # folder of them (GRADE_SETTINGS)
 proc load_settings {args} {

@@ -52,7 +52,7 @@ repair_design
 
 # setup against SS and hold against FF, with clocks still ideal
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 
 detailed_placement
 check_placement -verbose

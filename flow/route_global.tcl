@@ -40,7 +40,10 @@ report_worst_slack -min
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+if {$recover_slack > 0} {
+  source flow/recover.tcl
+}
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $out/congestion.rpt -guide_file $out/route.guide -verbose

@@ -5,3 +5,6 @@ set eco_hold_margin 2
 
 # a second repair of slew and capacitance after the hold repair (release 1.0 has none)
 set eco_repair_after_hold 0
+
+# options added to the hold repair (release 1.0 adds none)
+set eco_hold_options {}
