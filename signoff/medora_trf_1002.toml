@@ -108,8 +108,10 @@ built = "build/medora_trf_1002/views/medora_trf_tt.lib"
 committed = "views/release_2.0/medora_trf_ff.lib"
 built = "build/medora_trf_1002/views/medora_trf_ff.lib"
 
-# the slot of release 1.0 in the chip: die, core and pins on the same edges in the same order
+# the slot of release 1.0 in the chip: die, core, pins on the same edges in the same order,
+# and the supply straps and vias on M8 to M9, where the chip's grid joins the block
 [frozen]
 start = "build/medora_trf/final/medora_trf.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the speed grade drops into release 1.0's slot; macros, grid below M8, placement and clock tree are its own"
+layers = ["M8", "V8", "M9"]
+reason = "the speed grade drops into release 1.0's slot and keeps its chip-level supply straps on M8, V8 and M9; macros, the grid below M8, placement and clock tree are its own"
