@@ -77,3 +77,22 @@ grade-ci: $(GRADE_DESIGN) $(RELEASE_PINS)
 	$(GRADE_MAKE) early EARLY_STAGE=scan_stitch
 	$(GRADE_MAKE) equivalence PROOF_STAGE=scan_stitch
 	@echo "grade ci: passed"
+
+# the hold cells that the ECO stage's repair added, by endpoint group and mode, with the
+# slack of their endpoints before and after it and the skew on each group
+# (runs/speed_hold.rst reads it)
+HOLD_REPORT := $(GRADE_BUILD)/checks/hold_cells.txt
+HOLD_MARGIN = $(shell echo 'source flow/kit.tcl; set env(GRADE_SETTINGS) speed/settings; load_settings eco; puts $$eco_hold_margin' | tclsh)
+
+.PHONY: grade-hold-report
+grade-hold-report: $(GRADE_DESIGN) $(RELEASE_PINS)
+	@$(GRADE_MAKE) gds
+	@for stage in route_detail eco; do \
+	  STAGE_DIR=$(GRADE_BUILD)/checks HOLD_OUT=$(GRADE_BUILD)/checks/hold_$$stage \
+	  INPUT_DB=$(GRADE_BUILD)/$$stage/$$stage.odb FLOW_SDC=$(FLOW_SDC) CLK_PERIOD_PS=$(GRADE_PERIOD_PS) \
+	  GRADE_SETTINGS=speed/settings $(PNR) speed/hold_cells.tcl > $(GRADE_BUILD)/checks/hold_$$stage.log 2>&1 \
+	    || { tail -n 20 $(GRADE_BUILD)/checks/hold_$$stage.log; exit 1; }; \
+	done
+	python3 speed/hold_cells.py $(GRADE_BUILD)/checks/hold_route_detail $(GRADE_BUILD)/checks/hold_eco \
+	  --margin $(HOLD_MARGIN) --label "of the grade's ECO stage" > $(HOLD_REPORT)
+	@cat $(HOLD_REPORT)
