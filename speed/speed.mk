@@ -96,3 +96,11 @@ grade-hold-report: $(GRADE_DESIGN) $(RELEASE_PINS)
 	python3 speed/hold_cells.py $(GRADE_BUILD)/checks/hold_route_detail $(GRADE_BUILD)/checks/hold_eco \
 	  --margin $(HOLD_MARGIN) --label "of the grade's ECO stage" > $(HOLD_REPORT)
 	@cat $(HOLD_REPORT)
+
+# leakage at TT of the grade's routed database, by threshold voltage
+.PHONY: grade-leakage
+grade-leakage: $(GRADE_DESIGN) $(RELEASE_PINS)
+	@$(GRADE_MAKE) gds
+	@INPUT_DB=$(GRADE_BUILD)/eco/eco.odb $(PNR) speed/leakage.tcl > $(GRADE_BUILD)/checks/leakage.log 2>&1 \
+	  || { tail -n 20 $(GRADE_BUILD)/checks/leakage.log; exit 1; }
+	@grep '^leakage' $(GRADE_BUILD)/checks/leakage.log
