@@ -256,3 +256,15 @@ built.
      - 0
      - 16,591 (sign-off's cell and macro area)
      - speed_signoff.rst
+   * - speed grade trial 2 (hold repair, recovery)
+     - ``33b4c77`` with trial settings, then ``acf286c``
+     - hold repairs without padding, recovery step on the global routes, ECO stage hold
+       at 10.5 then 12 ps; sign-off slack, electrical and clocks, then slack and
+       electrical
+     - +35.0 (clocked +38.9)
+     - 0
+     - +9.4, then +10.6
+     - none left by the router (2 tracks at global route)
+     - 16 router markers at the macro edges
+     - 16,538 (utilization 55.38%)
+     - speed_hold.rst
