@@ -351,9 +351,11 @@ ci-signoff:
 
 # Five parts run side by side, each on its own share of the cores: release 1.0's sign-off
 # checks, the speed grade's, release 1.1's patched bench, and the flows of release 1.0 and of
-# the speed grade with their checks. Release 1.0's floorplan and the grade's sources come
-# first, since the grade keeps release 1.0's pins.
-CI_SHARES ?= sources=6 grade_sources=6 eco_bench=3 flow=2 grade_flow=2
+# the speed grade with their checks. The grade's mutant pass runs beside its bench and coverage
+# on a share of its own, and the grade's two need five threads each, since a run's bench build
+# takes four of its cores. Release 1.0's floorplan and the grade's sources come first, since
+# the grade keeps release 1.0's pins.
+CI_SHARES ?= sources=6 grade_sources=5 grade_mutants=5 eco_bench=3 flow=2 grade_flow=2
 ci_threads = $(patsubst $(1)=%,%,$(filter $(1)=%,$(CI_SHARES)))
 
 # prints a part's results and leaves a failure in status: $(call ci_report,TITLE,LOG)
@@ -370,6 +372,7 @@ ci: power-views
 	$(MAKE) --no-print-directory eco-bench THREADS=$(call ci_threads,eco_bench) > $(BUILD)/checks/eco_bench.log 2>&1 & eco_bench=$$!; \
 	$(MAKE) --no-print-directory ci-signoff THREADS=$(call ci_threads,sources) > $(BUILD)/checks/ci_signoff.log 2>&1 & sources=$$!; \
 	$(MAKE) --no-print-directory grade-bench THREADS=$(call ci_threads,grade_sources) > $(BUILD)/checks/grade_bench.log 2>&1 & grade_sources=$$!; \
+	$(MAKE) --no-print-directory grade-mutants THREADS=$(call ci_threads,grade_mutants) > $(BUILD)/checks/grade_mutants.log 2>&1 & grade_mutants=$$!; \
 	$(MAKE) --no-print-directory grade-ci THREADS=$(call ci_threads,grade_flow) > $(BUILD)/checks/grade_flow.log 2>&1 & grade_flow=$$!; \
 	status=0; \
 	{ $(MAKE) ci-flow check-floorplan-fails CHECK_STAGE=scan_stitch THREADS=$(call ci_threads,flow) && \
@@ -387,6 +390,9 @@ ci: power-views
 	wait $$grade_sources || status=1; \
 	echo "release 2.0 sign-off checks: ended by $$(( $$(date +%s) - start )) s"; \
 	$(call ci_report,release 2.0 sign-off checks,$(BUILD)/checks/grade_bench.log); \
+	wait $$grade_mutants || status=1; \
+	echo "release 2.0 mutants: ended by $$(( $$(date +%s) - start )) s"; \
+	$(call ci_report,release 2.0 mutants,$(BUILD)/checks/grade_mutants.log); \
 	wait $$eco_bench || status=1; \
 	echo "release 1.1 bench: ended by $$(( $$(date +%s) - start )) s"; \
 	$(call ci_report,release 1.1 bench,$(BUILD)/checks/eco_bench.log); \

@@ -27,7 +27,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) DESIGN_JSON=$(GRA
 	CLK_PERIOD_PS=$(GRADE_PERIOD_PS) GRADE_SETTINGS=speed/settings SIGNOFF_CONFIG=$(GRADE_CONFIG) \
 	SIGNOFF_OUT=$(GRADE_SIGNOFF_OUT) PIN_SOURCE=$(RELEASE_PINS) $(GRADE_VIEW_ARGS)
 
-.PHONY: grade-source grade grade-bench grade-signoff grade-signoff-inputs grade-ci
+.PHONY: grade-source grade grade-bench grade-mutants grade-signoff grade-signoff-inputs grade-ci
 
 # patched copy of release 1.0's sources
 $(GRADE_SOURCE)/inputs.sha: FORCE
@@ -55,10 +55,15 @@ grade: $(GRADE_DESIGN) $(RELEASE_PINS)
 grade-%: $(GRADE_DESIGN) $(RELEASE_PINS) FORCE
 	@$(GRADE_MAKE) $*
 
-# the grade's bench, coverage and mutants, which CI runs beside release 1.0's checks
-GRADE_CI_CHECKS ?= lock,design,bench,coverage,mutants
+# the grade's bench and coverage, and its mutants, which CI runs beside release 1.0's checks
+# The mutant pass is a sign-off run of its own: in one run's core pool its bench build waited
+# for the bench and coverage builds, each 12 to 17 minutes of one compiler process.
+GRADE_CI_CHECKS ?= lock,design,bench,coverage
 grade-bench: $(GRADE_DESIGN) power-views
 	$(SIGNOFF) run $(GRADE_CONFIG) --only $(GRADE_CI_CHECKS) -j $(THREADS) --out $(GRADE_BUILD)/ci
+
+grade-mutants: $(GRADE_DESIGN) power-views
+	$(SIGNOFF) run $(GRADE_CONFIG) --only mutants -j $(THREADS) --out $(GRADE_BUILD)/ci_mutants
 
 # the frozen table compares the grade with release 1.0's final DEF
 grade-signoff-inputs: $(GRADE_DESIGN) $(RELEASE_PINS) build/$(TOP)/final/$(TOP).gds power-views
