@@ -443,9 +443,17 @@ eco-signoff: eco-signoff-inputs
 RELEASE_OUT ?= build/signoff/release
 ECO_RELEASE_OUT ?= build/signoff/$(ECO)_release
 GRADE_RELEASE_OUT ?= build/signoff/$(GRADE_NAME)_release
-release: $(BUILD)/final/$(TOP).gds power-views views eco-signoff-inputs grade-signoff-inputs
+# each level is a target of its own, so that make -j runs them side by side
+.PHONY: release-1.0 release-1.1 release-2.0
+release: release-1.0 release-1.1 release-2.0
+
+release-1.0: $(BUILD)/final/$(TOP).gds power-views views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --release -j $(THREADS) --out $(RELEASE_OUT)
+
+release-1.1: eco-signoff-inputs
 	$(SIGNOFF) run $(ECO_CONFIG) --release -j $(THREADS) --out $(ECO_RELEASE_OUT)
+
+release-2.0: grade-signoff-inputs
 	$(SIGNOFF) run $(GRADE_CONFIG) --release -j $(THREADS) --out $(GRADE_RELEASE_OUT)
 
 # picture of the sign-off's own drop at each cell supply pin, drawn as the estimate's
