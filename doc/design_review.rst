@@ -218,8 +218,10 @@ changes, and the budgets.
      - M8, V8 and M9 stay as in release 1.0, and the grid may change only on
        M7 and below. The grade's LEF is held against release 1.0's committed
        abstract by ``[[rebuilt]]``, and ``[frozen]`` keeps ports, pins, pin
-       order and outline. At about 43.4 mW the drop rises only to about 1.6%.
-     - the grade's ``rebuilt``, ``frozen`` and ``ir`` checks
+       order, outline and the layers M8, V8 and M9. At about 43.4 mW the drop
+       rises only to about 1.6%.
+     - the grade's ``rebuilt``, ``frozen`` and ``ir`` checks (run record
+       "Sign-off 10")
    * - 18
      - The locked pending list had not been written with the bench and patch
        it belongs to, so the bench would not have been locked.
@@ -252,6 +254,32 @@ changes, and the budgets.
      - The grade's limits are corrected. The released limits cannot change, so
        the documents give the real ceiling, 150,000 cells for every release.
      - the size check's figure in runs/speed_signoff.rst
+
+Found in sign-off
+=================
+
+This case was not found by a review but by a sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 22
+     - ``make grade-signoff`` built the grade's layout but not release 1.0's
+       final DEF, which the grade's ``[frozen]`` table compares with. On a clean
+       checkout the frozen check could not start, and sign-off 9 (``478ac7d``)
+       ended with that check in error while its other 28 checks passed.
+     - serious
+     - ``grade-signoff-inputs`` depends on release 1.0's final layout
+       (``f3999f6``), so that every target that signs off the grade builds the
+       DEF first.
+     - sign-off 10 (run record "Sign-off 10"), a ``make signoff`` from an empty
+       build folder, in which the grade's frozen check runs with the other checks
 
 Coverage of the findings
 ========================

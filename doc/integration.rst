@@ -342,8 +342,8 @@ worst phases at the same places (VDD pads at x = 97, 197 and 297 um, VSS at 94, 
 294 um).
 
 Its clock tree is its own, built with release 1.0's trunk and taps. On the grade's final
-database the project's clock check reads these figures (``make grade-own-clock``, the
-database of ``runs/speed_trial_1.rst``).
+database the project's clock check reads these figures (``make grade-own-clock``, sign-off
+10).
 
 .. list-table::
    :header-rows: 1
@@ -354,33 +354,29 @@ database of ``runs/speed_trial_1.rst``).
      - skew
      - port registers, worst from the mean
    * - SS
-     - 359.5 ps
-     - 337.8 to 389.1 ps
-     - 51.3 ps
-     - +29.5 ps (limit 49.9)
+     - 361.6 ps
+     - 336.8 to 389.2 ps
+     - 52.5 ps
+     - +27.6 ps (limit 49.9)
    * - TT
-     - 268.9 ps
-     - 251.3 to 293.7 ps
-     - 42.3 ps
-     - +24.7 ps (limit 49.9)
+     - 270.5 ps
+     - 250.2 to 293.7 ps
+     - 43.5 ps
+     - +23.2 ps (limit 49.9)
 
-The power virus at 998 ps draws 43.13 mW at TT, of which 23.25 mW in the SRAMs
-(sign-off 9, ``runs/speed_signoff.rst``), and the static drop at the worst bump phase is
-1.52% on VDD and 1.31% on VSS against 2.4%, with the hot spot at the west end beside the
-clock root, as in release 1.0. Release 2.0 is signed off check by check in sign-off 9,
-whose frozen check ran alone after the whole run (section Not signed off).
+The power virus at 998 ps draws 42.87 mW at TT, of which 23.25 mW in the SRAMs
+(sign-off 10), and the static drop at the worst bump phase is 1.52% on VDD and 1.30% on
+VSS against 2.4%, with the hot spot at the west end beside the clock root, as in release
+1.0. Sign-off 10 gives SIGNOFF PASS for release 2.0, with hold at +10.6 ps at FF and
+setup at +35.0 ps at SS in both modes.
 
-Not signed off
-==============
+Open items
+==========
 
-Release 2.0 has passed every check of its sign-off and the project's four own checks,
-the frozen check in a run of its own after sign-off 9, so no single run has yet given
-SIGNOFF PASS for it. Nothing else is open. Sign-off 6 (commit ``f74d725``) gives SIGNOFF PASS, and the
-project's floorplan, clock, scan shift and reset checks pass on the same layout.
-Sign-off 7 (commit ``0b0a99f``) gives SIGNOFF PASS for release 1.0 rebuilt and for
-release 1.1, and the same checks pass on both layouts. Release 1.1's worst setup
-slack is +30.0 ps at SS, its hold +9.6 ps at FF, its drop 1.52% on VDD and 1.29% on
-VSS at 41.65 mW.
-The sign-off's IR drop has been analysed only at the worst bump phase of each rail
-that the estimate found with the power virus. The timing models do not hold the
-shift mode, and no chip router has read the abstract yet.
+Sign-off 10 (commit ``6a2e64c``) gives SIGNOFF PASS for releases 1.0, 1.1 and 2.0 in one
+run, and the project's floorplan, clock, scan shift and reset checks pass on all three
+layouts. Release 1.1's worst setup slack is +30.0 ps at SS, its hold +9.6 ps at FF, its
+drop 1.52% on VDD and 1.29% on VSS at 41.65 mW. The sign-off's IR drop has been analysed
+only at the worst bump phase of each rail that the estimate found with the power virus.
+The timing models do not hold the shift mode, and no chip router has read the abstract
+yet.

@@ -268,3 +268,15 @@ built.
      - 16 router markers at the macro edges
      - 16,538 (utilization 55.38%)
      - speed_hold.rst
+   * - sign-off 10 (releases 1.0, 1.1, 2.0)
+     - ``6a2e64c``
+     - ``make signoff`` from a clean checkout with an empty build folder: SIGNOFF PASS for
+       the three releases in one run, own checks pass on the three layouts; releases 1.0
+       and 1.1 byte-identical with sign-off 8
+     - +35.0 (1.0: +32.3, 1.1: +30.0)
+     - 0
+     - +10.6 (1.0 and 1.1: +9.6)
+     - none left by the router (2 tracks at global route)
+     - 0
+     - 16,413 (sign-off's cell and macro area; 1.0: 16,484, 1.1: 16,493)
+     - signoff_10.rst

@@ -28,19 +28,19 @@ medora_trf_1002,bench_virus_store_writes_per_update,2
 medora_trf_1002,bench_virus_to_ns,5143
 medora_trf_1002,bench_workload_from_ns,3504
 medora_trf_1002,bench_workload_to_ns,23464
-medora_trf_1002,cell_area_um2,9265.09
+medora_trf_1002,cell_area_um2,9087.15
 medora_trf_1002,core_area_um2,29859.8
 medora_trf_1002,die_area_um2,30797.6
 medora_trf_1002,excepted_endpoints,4
 medora_trf_1002,exceptions,8
-medora_trf_1002,hold_slack_ns,0.012137
+medora_trf_1002,hold_slack_ns,0.010639
 medora_trf_1002,max_delays_ns,0.1
 medora_trf_1002,period_ns,0.998
-medora_trf_1002,power_mw,43.1312
-medora_trf_1002,setup_slack_ns,0.035195
+medora_trf_1002,power_mw,42.8665
+medora_trf_1002,setup_slack_ns,0.035003
 medora_trf_1002,synth_cells,58856
 medora_trf_1002,timed_endpoints,45788
-medora_trf_1002,wire_length_um,487071
+medora_trf_1002,wire_length_um,485319
 medora_trf_eco1,bench_cycles_per_cluster,8
 medora_trf_eco1,bench_virus_bank_busy,1
 medora_trf_eco1,bench_virus_from_ns,1200
