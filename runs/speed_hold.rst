@@ -196,7 +196,8 @@ with 0 changes, and the floorplan, clock, scan shift and reset checks pass.
 Result
 ======
 
-Trial 2g is the grade's flow from commit ``acf286c`` on.
+Trial 2g is the grade's flow from commit ``acf286c`` on, and sign-off 10 gives
+SIGNOFF PASS on its layout (run record "Sign-off 10").
 
 .. list-table::
    :header-rows: 1
