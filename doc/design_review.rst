@@ -245,8 +245,10 @@ changes, and the budgets.
      - minor
      - The two flows and proofs run side by side on their own share of the
        cores, and CI is measured on a clean checkout at the first landing with
-       the split recorded.
-     - the CI time in the README
+       the split recorded. The grade's mutant pass runs as a sign-off run of
+       its own, since in one run's core pool its bench build waited for two
+       others (``022e5e2``).
+     - the CI time in the README: 1,141 s on a clean checkout of ``022e5e2``
    * - 21
      - The limits called ``cells`` a ceiling, where the size check allows 1.5
        times it. The 962 MHz limits have the same wording.

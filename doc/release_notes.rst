@@ -193,12 +193,13 @@ Weak points
 Release 2.0
 ===========
 
-Release 2.0 is the layout of commit ``f5b78c8``, the 1002 MHz speed grade of release
-1.1. It has the same function at 998 ps (25 times 40.08 MHz) with four lanes and one
-cluster every eight cycles (125 M clusters/s). Die, core and pins are release 1.0's,
-and the layout is its own (``speed/``).
+Release 2.0 is commit ``6a2e64c``, the 1002 MHz speed grade of release 1.1, signed
+off by sign-off 10. It has the same function at 998 ps (25 times 40.08 MHz) with
+four lanes and one cluster every eight cycles (125 M clusters/s). Die, core, pins
+and the M8 to M9 supply straps are release 1.0's, and the layout is its own
+(``speed/``).
 
-.. image:: ../runs/img/speed_routed.png
+.. image:: ../runs/img/speed_hold_routed.png
    :width: 100%
 
 Changes
@@ -208,15 +209,21 @@ The grade has the RTL of release 1.1 and no RTL change of its own. ``make grade`
 copies release 1.0's sources into ``build/medora_trf_1002/``, applies the clamp patch
 and runs the whole flow there at 998 ps. Release 1.1 timed at 998 ps missed by
 11.0 ps on the interpolator (run speed grade start). Synthesis and repair at the new
-period closed that path with room to spare (runs speed grade trial 1a and 1b). Against
-release 1.0's implementation the grade changes the following:
+period closed that path with room to spare (runs speed grade trial 1a and 1b), and
+trial 2 brought the routed area back under release 1.0's (run speed grade trial 2).
+Against release 1.0's implementation the grade changes the following:
 
 * The constraints take the clock period from ``CLK_PERIOD_PS``, which is 1039 ps when
   unset. Every exception and its reason are unchanged.
 * The grade has its own settings by stage (``speed/settings/``). They give 10 ps of
-  setup margin to the repairs before routing and 9.7 ps of hold margin to the repair
-  on the routed database, followed by a second slew repair after the hold cells. The
-  IR estimate takes the SRAM power at 998 ps.
+  setup margin to the repairs before routing and 12 ps of hold margin to the repair on
+  the routed database, followed by a second slew repair after the hold cells. The IR
+  estimate takes the SRAM power at 998 ps.
+* Every hold repair keeps from padding endpoints that already meet its margin. With
+  the padding, trial 1b carried 4,060 hold cells, and release 2.0 carries 1,624.
+* A recovery step on the global routes moves SLVT cells to LVT and then steps cells
+  down a size wherever every path through them keeps 25 ps of setup slack
+  (``flow/recover.tcl``). Release 1.0 runs neither this step nor the option above.
 * The floorplan copies release 1.0's pins (``PIN_SOURCE``), so the pins and the LEF
   abstract, supply pins included, are byte-identical with release 1.0's. Die, core,
   macros, power grid and the structure of the clock tree are release 1.0's.
@@ -225,13 +232,9 @@ release 1.0's implementation the grade changes the following:
 
 The timing models of release 2.0 are in ``views/release_2.0/``, and its abstract is
 ``views/medora_trf.lef``. Releases 1.0 and 1.1 rebuild byte-identical with the flow
-changes that the grade needed.
-
-The grade is complete with its own copy of the sources and its build, its constraints
-at 998 ps through ``CLK_PERIOD_PS``, its settings by stage and the pin copy. Its
-sign-off configuration has a frozen table and holds the LEF abstract against release
-1.0's. Its views are built by ``make grade-views``, and ``make signoff`` and ``make
-ci`` run the grade as a third level.
+changes that the grade needed. ``make grade-hold-report`` groups the hold cells of the
+grade's ECO stage by endpoint, and ``make grade-leakage`` gives the cells' leakage by
+threshold voltage.
 
 Targets
 -------
@@ -239,46 +242,59 @@ Targets
 Release 2.0 keeps the targets of release 1.0 except the clock, which is 1002 MHz
 (998 ps) at the same corner, uncertainty and derate. At one cluster every eight
 cycles this gives 125 M clusters/s. The frozen table of its sign-off compares ports,
-pins, pin order and outline with release 1.0's final DEF and must find no change, and
-the LEF abstract must equal release 1.0's.
+pins, pin order, outline and the wiring on M8, V8 and M9 with release 1.0's final
+DEF and must find no change, and the LEF abstract must equal release 1.0's. Its own
+aims from trial 2 are a routed utilization no higher than release 1.0's 55.62% and
+hold at FF no lower than release 1.0's +9.6 ps in both modes.
 
-Sign-off 9
-----------
+Sign-off 10
+-----------
 
-Sign-off 9 is ``make grade-signoff`` from a clean checkout of ``478ac7d`` on eight
-threads. It took 57.5 minutes. 28 checks and the project's four own checks passed.
-The frozen check could not start, because ``make grade-signoff`` had not built
-release 1.0's final DEF, which the frozen table compares with. Run alone afterwards on the same
-layout, the frozen check passes with no change to ports, pins, pin order or outline.
-Commit ``f3999f6`` makes ``make grade-signoff`` build release 1.0's final layout
-first.
+Sign-off 10 is ``make signoff`` from a clean checkout of ``6a2e64c`` with an empty
+build folder, on seven threads. It gave SIGNOFF PASS for releases 1.0, 1.1 and 2.0 in
+one run (3 hours 10 minutes, the grade's level 70 minutes), and the four own checks
+passed on each layout. The grade reads +35.0 ps of setup (the ``rst_n`` bound, +38.9
+ps on the worst clocked path), +10.6 ps of hold in both modes, 55.38% routed
+utilization, 11.8% SLVT, 42.87 mW at the virus and 1.52% of drop. The frozen check
+ran in the same run, with the three supply layers, and found no change.
 
-Release 2.0 is therefore signed off check by check, but no single run has yet given
-SIGNOFF PASS for it. The next ``make signoff`` must give the three verdicts in one
-run. The figures of release 2.0 in the README's table are those of sign-off 9, with
-the frozen check run alone after it.
+Sign-off 9 (``make grade-signoff`` from a clean checkout of ``478ac7d``, on the layout
+of ``f5b78c8``) had passed 28 checks and the four own checks, but its frozen check
+could not start, because the target had not built release 1.0's final DEF. Commit
+``f3999f6`` makes it do so.
 
 Continuous integration
 ----------------------
 
-``make ci`` passed in 33.4 minutes (2,001 s) on a clean checkout of ``035fe4f``,
-over the aim of 20 minutes. Both flows, with their checks, simulations, early
-sign-offs and proofs, had ended by 203 s. Release 1.0's sign-off checks ended by
-946 s, and release 1.1's bench and the grade's sign-off checks by 1,991 s. The
-grade's mutant pass costs the time. The grade's bench and coverage ended by 971 s,
-as release 1.0's did, but its mutants ran until 1,989 s. Release 1.0's mutants ended
-at 784 s beside its bench on the same number of threads.
+``make ci`` passed in 1,141 s (19.0 minutes) on a clean checkout of ``022e5e2``, with
+the release bars of releases 2.0 and 1.1 running beside it. Both flows, with their
+checks, simulations, early sign-offs and proofs, ended by 274 s. Release 1.0's sign-off
+checks ended by 1,110 s (mutants at 1,106 s), the grade's bench and coverage by
+1,110 s, the grade's mutants by 1,128 s and release 1.1's bench by 1,128 s.
+
+Before ``022e5e2`` CI took 2,001 s on a clean checkout of ``035fe4f``. The grade's
+bench, coverage and mutants ran in one sign-off run on six threads, and each of the
+three builds the bench, one compiler process of about 15 minutes. A bench build takes
+four cores of the run's pool, so only two builds could run at once and the third
+waited for one of them. The same run alone on a quiet machine took 2,039 s, so the
+cores that the parts share did not cause it. The grade's build is slower than release
+1.0's (750 to 1,040 s against 400 to 480 s) because with the noise-clamp test the
+bench's main initial process is one function in a C++ file of 180,000 lines. The mutant pass is now a
+sign-off run of its own. Timed alone on five threads, the bench and coverage ended by
+965 s, and the mutants on three to eight threads by 1,137 to 1,239 s.
 
 Weak points
 -----------
 
-* The routed utilization is 55.98%, 0.02 points inside the floorplan check's bound of
-  56%. The hold repair on the routed database overshoots to about 12 ps whatever the
-  margin, and area recovery with the setup slack in hand was not tried (run speed
-  grade, ECO stage hold margin).
-* The frozen check compared the M8, V8 and M9 wiring with release 1.0's only in a
-  scratch configuration, not in the committed one. It found 0 changes on each of the
-  three layers of the trial database of ``c22e3d9`` (run sign-off 9).
-* ``make ci`` runs over its aim of 20 minutes, because the grade's mutant pass starts
-  its mutant builds much later than release 1.0's (section Continuous integration).
-  The cause was not traced, and no check is dropped.
+* Trial 2 bought the area and leakage with setup slack: the worst clocked path is
+  +38.9 ps, against +58.3 ps on trial 1b (run speed grade trial 2).
+* The hold repair uses HB1xp67 alone, the smallest delay cell it offers, so an
+  endpoint that misses by 1 ps gains about 15 ps. Resizing the driving cell in place
+  of a delay cell was not tried (run speed grade trial 2).
+* On trial 2e the sign-off read hold 1.2 ps below the flow's own extraction, where
+  trial 1b had read within 0.4 ps. The ECO stage's margin of 12 ps covers that gap
+  with 1.0 ps to spare (run speed grade trial 2, sign-off 10).
+* The router's own power recovery changed nothing on this design, so the recovery
+  is the project's script (run speed grade trial 2).
+* Skew at SS is 52.5 ps, against 42.3 ps in release 1.0, under the limit of 80 ps
+  (sign-off 10, own clock check).
