@@ -157,4 +157,13 @@ Release bars
 
 ``make release`` runs each level's sign-off again with ``--release``, in which an
 open item fails. Its three levels are targets of their own (``3754b3e``), and were
-run on this run's build folder after it.
+run on this run's build folder after it, side by side with each other and with CI.
+
+::
+
+   make release-2.0 THREADS=6:  SIGNOFF PASS medora_trf_1002: 30 passed; not applicable: lock, antenna, levels, faults  (4,144 s)
+   make release-1.0 THREADS=4:  SIGNOFF PASS medora_trf: 29 passed; not applicable: lock, frozen, antenna, levels, faults  (4,024 s)
+
+``make release-1.1`` (four threads) had passed 16 checks, with none failed, after
+80 minutes, and had not ended when this record was written. Its verdict is not
+known, so ``make release`` as a whole is open.

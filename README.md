@@ -13,58 +13,60 @@ macros, a 4:1 strip that lies under one bump row.
 The block is released in three parts. Release 1.0 is commit `f74d725`. Release 1.1
 (commit `0b0a99f`) is release 1.0's routed layout with one functional ECO (`eco/`), in
 which a negative value written to a variance or noise register stores zero. Release 2.0
-(layout of commit `f5b78c8`) is the 1002 MHz speed grade of release 1.1, with the same
+(commit `6a2e64c`) is the 1002 MHz speed grade of release 1.1, with the same
 function at 998 ps in release 1.0's die, core and pins and a layout of its own
 (`speed/`). What each release changed, its own targets and its weak points are given in
 the [release notes](doc/release_notes.rst).
 
 ## Targets and results
 
-Release 2.0's figures are from sign-off 9 (`runs/speed_signoff.rst`, frozen check run
-alone after it), release 1.1's from sign-off 7 (`runs/eco1.rst`) and release 1.0's from
-sign-off 6 (`runs/signoff_6.rst`), both of which sign-off 8 reproduces, unless a row
-names another run.
+Release 2.0's figures are from sign-off 10 (`runs/signoff_10.rst`), release 1.1's from
+sign-off 7 (`runs/eco1.rst`) and release 1.0's from sign-off 6 (`runs/signoff_6.rst`),
+both of which sign-offs 8 and 10 reproduce, unless a row names another run.
 
-| target | specification | release 2.0 (sign-off 9, `478ac7d`) | release 1.1 (sign-off 7, `0b0a99f`) | release 1.0 (sign-off 6, `f74d725`) |
+| target | specification | release 2.0 (sign-off 10, `6a2e64c`) | release 1.1 (sign-off 7, `0b0a99f`) | release 1.0 (sign-off 6, `f74d725`) |
 |---|---|---|---|---|
-| clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 962 MHz (1039 ps); release 2.0 1002 MHz (998 ps) | +35.2 ps worst setup slack (the `rst_n` bound); +58.3 ps on the worst clocked path, lane 2's products (`slack_profile.tcl`, `runs/speed_trial_1.rst`) | +30.0 ps (interpolator, `stage1_fraction_z` to `z_point`) | +32.3 ps, same path |
-| hold at FF, 8 ps uncertainty | met | +12.1 ps | +9.6 ps | +9.6 ps |
+| clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 962 MHz (1039 ps); release 2.0 1002 MHz (998 ps) | +35.0 ps worst setup slack (the `rst_n` bound); +38.9 ps on the worst clocked path, lane 0's `b` to `product_sum` (`runs/speed_hold.rst`) | +30.0 ps (interpolator, `stage1_fraction_z` to `z_point`) | +32.3 ps, same path |
+| hold at FF, 8 ps uncertainty | met | +10.6 ps in both modes | +9.6 ps | +9.6 ps |
 | port budgets, slew, capacitance, fanout | within limits | all pass in both modes | all pass | all pass |
 | size | about 50,000 cells, LANES 4 to 8 | 58,856 cells in synthesis, 58,766 in the final netlist (size check's ceiling 150,000) | 57,982 in the patch's synthesis; 119 added and 2 removed in the layout | 58,480 at LANES = 4 (58,394 in the final netlist) |
-| outline, fixed at RTL freeze | 4:1 at 53%, die 30,797.0 to 30,798.5 um2 | release 1.0's die, core and pins (frozen check: 0 changes); 55.98% routed | unchanged (die 30,797.6 um2); 55.7% routed | core 345.6 x 86.4 um, die 347.76 x 88.56 um; 55.6% routed |
-| SLVT share | at most 35% of cells | 14.0% (own check) | 10.3% | 10.3% |
-| clock skew and insertion delay (own check) | skew at most 80 ps | 51.3 ps skew, 359.5 ps mean insertion at SS; 42.3 ps and 268.9 ps at TT | 43.3 ps, 362.9 ps at SS; 34.7 ps and 271.3 ps at TT | 42.3 ps, 362.2 ps at SS; 33.9 ps and 270.7 ps at TT |
+| outline, fixed at RTL freeze | 4:1 at 53%, die 30,797.0 to 30,798.5 um2 | release 1.0's die, core, pins and M8 to M9 supply (frozen check: 0 changes); 55.38% routed | unchanged (die 30,797.6 um2); 55.7% routed | core 345.6 x 86.4 um, die 347.76 x 88.56 um; 55.6% routed |
+| SLVT share | at most 35% of cells | 11.8% (own check) | 10.3% | 10.3% |
+| clock skew and insertion delay (own check) | skew at most 80 ps | 52.5 ps skew, 361.6 ps mean insertion at SS; 43.5 ps and 270.5 ps at TT | 43.3 ps, 362.9 ps at SS; 34.7 ps and 271.3 ps at TT | 42.3 ps, 362.2 ps at SS; 33.9 ps and 270.7 ps at TT |
 | throughput | one cluster every 8 cycles (four lanes) | 8.000 cycles per cluster (125 M clusters/s) | 8.000 (120 M clusters/s) | 8.000, no issue slot lost (`make issue-slots`) |
 | refit loop | at most 40 cycles | 31 cycles (RTL assertion on every update) | 31 cycles | 31 cycles |
 | power virus | every lane, bank cycle and track-store write busy | lanes 0.9062, banks 1.0000, 2.0 track-store writes per update | the same | the same |
-| power at the virus's window, TT | recorded | 43.13 mW, of which 23.25 mW SRAMs | 41.65 mW, of which 22.4 mW SRAMs | 41.55 mW |
-| static IR drop, worst bump phase, virus power | 2.4% (3% at 1.25 times) | 1.52% VDD, 1.31% VSS; hot spot at the west end, by the clock root | 1.52% VDD, 1.29% VSS | 1.51% VDD, 1.28% VSS |
+| power at the virus's window, TT | recorded | 42.87 mW, of which 23.25 mW SRAMs | 41.65 mW, of which 22.4 mW SRAMs | 41.55 mW |
+| static IR drop, worst bump phase, virus power | 2.4% (3% at 1.25 times) | 1.52% VDD, 1.30% VSS; hot spot at the west end, by the clock root | 1.52% VDD, 1.29% VSS | 1.51% VDD, 1.28% VSS |
 | signals on M1 to M7, power on M8 and M9 | as stated | M2 to M7 signals; M8 and M9 as release 1.0's (abstract byte-identical) | M2 to M7 signals, M8 and M9 supply | the same |
 | DRC, LVS, routing | clean | 0 violations beyond a stock block's, LVS and routing pass | the same | the same |
 | scan shift and reset (own checks) | every chain shifts; no control output unknown after reset | 16 of 16 chains; no unknown output, RTL and routed netlist | the same | the same |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.8% and 99.3%; 100% and 100% | the same | the same |
 | equivalence | final netlist equal to the RTL | sign-off's equiv and rtl pass; the equivalence checker on the stitched netlist in CI | sign-off's equiv and rtl pass; the equivalence checker in two steps (`make eco-equivalence`) | sign-off's equiv and rtl pass |
 | ECO bounds (own goals) | from the patch's synthesis | not applicable | cells added 119 (at most 298), removed 2 (at most 2), moved 0 (at most 0), nets rerouted 398 (at most 744) | not applicable |
-| hand-off views | LEF, Liberty at SS, TT and FF equal to the ones rebuilt | rebuilt check passes, LEF held against release 1.0's; models within 2.39 ps of the flat block (`make grade-liberty-check`) | rebuilt check passes; within 1.62 ps (`make eco-liberty-check`) | rebuilt check passes; within 1.9 ps on sign-off 5's database |
+| hand-off views | LEF, Liberty at SS, TT and FF equal to the ones rebuilt | rebuilt check passes, LEF held against release 1.0's; models within 1.98 ps of the flat block (`make grade-liberty-check`) | rebuilt check passes; within 1.62 ps (`make eco-liberty-check`) | rebuilt check passes; within 1.9 ps on sign-off 5's database |
 
 The block is flat, so the sign-off times its one level with extracted parasitics in
 both modes, and no hierarchical timing applies.
 
 ## Status
 
-Releases 1.0 and 1.1 are signed off. Sign-off 8 (`make signoff` from a clean checkout
-of `1d506ce`) rebuilt both byte-identical and gave SIGNOFF PASS for each, as sign-offs
-6 (`f74d725`) and 7 (`0b0a99f`) did, and the project's floorplan, clock, scan shift and
-reset checks pass on both layouts. The documents, model, testbench, frozen RTL, constraints, flow, checks,
-hand-off views and integration notes are closed for every release, and the release
-notes list them release by release.
+All three releases are signed off. Sign-off 10 (`make signoff` from a clean checkout of
+`6a2e64c` with an empty build folder) gave SIGNOFF PASS for releases 1.0, 1.1 and 2.0
+in one run, and the project's floorplan, clock, scan shift and reset checks pass on the
+three layouts. Releases 1.0 and 1.1 rebuilt byte-identical with sign-off 8 (`1d506ce`),
+with the figures of sign-offs 6 (`f74d725`) and 7 (`0b0a99f`). The speed grade's frozen
+table holds release 1.0's ports, pins, pin order, outline and supply wiring on M8, V8
+and M9, and found no change. The release bars (`make release-2.0` and `make release-1.0`,
+run on sign-off 10's build) give SIGNOFF PASS for releases 2.0 and 1.0. Release 1.1's
+release bars (`make release-1.1`) had passed 16 of its checks with none failed when
+this README was written, and have not yet given a verdict, so `make release` as a whole
+is open.
 
-Nothing is in `signoff/pending`. Release 2.0 still needs one whole run that gives
-SIGNOFF PASS. In sign-off 9 (`make grade-signoff` from a clean checkout of `478ac7d`)
-28 checks and the four own checks passed, but the frozen check could not start, because
-`make grade-signoff` had not built release 1.0's final DEF. Run alone afterwards on the same
-layout, it passes. Commit `f3999f6` mends the target, and the next `make signoff` must
-give the three verdicts in one run.
+Nothing is in `signoff/pending`. The documents, model, testbench, frozen RTL,
+constraints, flow, checks, hand-off views and integration notes are closed for every
+release, and the release notes list them with each release's weak points. The figures
+of this README come from the commits named in the table and in the CI section below.
 
 ## Building
 
@@ -76,19 +78,28 @@ Required tools:
 - OpenROAD, Yosys, Verilator and KLayout
 - the ASAP7 kit, read from `$FLOW_HOME/platforms/asap7`
 
-The test command, run by CI on every landing, is `make ci`. It runs five parts side by
-side, each on its own share of the cores (`CI_SHARES`):
+The test command, run by CI on every landing, is `make ci`. It runs six parts side by
+side, each on its own share of the cores (`CI_SHARES`). Most of each sign-off part's
+time is one compiler process that builds the bench, so the parts use far fewer cores
+than their shares. On a clean checkout of `022e5e2` CI passed in 1,141 s (19.0 minutes),
+with the release bars of releases 2.0 and 1.1 running beside it:
 
-| part | threads |
-|---|---|
-| the sign-off command on release 1.0's sources (`lock`, `design`, `bench`, `coverage`, `mutants`) | 6 |
-| the same on the speed grade's patched sources at 998 ps | 6 |
-| release 1.1's patched bench (`lock`, `design`, `bench`) | 3 |
-| release 1.0's flow through scan stitching with the constraint, macro, supply, floorplan and scan checks, the scan shift simulation through all 16 chains, the four-state reset simulation (each with its fail demonstration), the early sign-off on the placed DEF in both modes and the equivalence proof of the placed netlist | 2 |
-| the same flow, checks, simulations, early sign-off and proof for the speed grade | 2 |
+| part | threads | ended by |
+|---|---|---|
+| the sign-off command on release 1.0's sources (`lock`, `design`, `bench`, `coverage`, `mutants`) | 6 | 1,110 s (mutants 1,106 s) |
+| the same on the speed grade's patched sources at 998 ps, without `mutants` | 5 | 1,110 s (coverage 1,027 s) |
+| the speed grade's `mutants`, a sign-off run of its own | 5 | 1,128 s (1,124 s) |
+| release 1.1's patched bench (`lock`, `design`, `bench`) | 3 | 1,128 s |
+| release 1.0's flow through scan stitching with the constraint, macro, supply, floorplan and scan checks, the scan shift simulation through all 16 chains, the four-state reset simulation (each with its fail demonstration), the early sign-off on the placed DEF in both modes and the equivalence proof of the placed netlist | 2 | 268 s |
+| the same flow, checks, simulations, early sign-off and proof for the speed grade | 2 | 274 s |
 
-Its time, which is over the aim of 20 minutes, is given with its split in the
-[release notes](doc/release_notes.rst), section Release 2.0.
+The mutant passes set the time. Each builds the bench once more, and the bench of
+releases 1.1 and 2.0 takes 15 to 17 minutes of one compiler process, because with
+the noise-clamp test its main initial process is one function in a C++ file of 180,000
+lines. Before
+`022e5e2` the grade's mutant build waited in one sign-off run's core pool for its bench
+and coverage builds, and CI took 2,001 s (section Continuous integration of the
+[release notes](doc/release_notes.rst)).
 
 The stages run one by one with `make synth floorplan pdn scan_swap place_global
 scan_stitch place_detail cts route_global route_detail eco gds`, each with a saved
