@@ -164,6 +164,6 @@ run on this run's build folder after it, side by side with each other and with C
    make release-2.0 THREADS=6:  SIGNOFF PASS medora_trf_1002: 30 passed; not applicable: lock, antenna, levels, faults  (4,144 s)
    make release-1.0 THREADS=4:  SIGNOFF PASS medora_trf: 29 passed; not applicable: lock, frozen, antenna, levels, faults  (4,024 s)
 
-``make release-1.1`` (four threads) had passed 16 checks, with none failed, after
-80 minutes, and had not ended when this record was written. Its verdict is not
-known, so ``make release`` as a whole is open.
+   make release-1.1 THREADS=4:  SIGNOFF PASS medora_trf_eco1: 30 passed; not applicable: lock, antenna, levels, faults  (7,304 s)
+
+The three release bars pass, so ``make release`` passes on the three builds.

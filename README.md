@@ -57,11 +57,8 @@ in one run, and the project's floorplan, clock, scan shift and reset checks pass
 three layouts. Releases 1.0 and 1.1 rebuilt byte-identical with sign-off 8 (`1d506ce`),
 with the figures of sign-offs 6 (`f74d725`) and 7 (`0b0a99f`). The speed grade's frozen
 table holds release 1.0's ports, pins, pin order, outline and supply wiring on M8, V8
-and M9, and found no change. The release bars (`make release-2.0` and `make release-1.0`,
-run on sign-off 10's build) give SIGNOFF PASS for releases 2.0 and 1.0. Release 1.1's
-release bars (`make release-1.1`) had passed 16 of its checks with none failed when
-this README was written, and have not yet given a verdict, so `make release` as a whole
-is open.
+and M9, and found no change. `make release` (its three levels run side by side on sign-off 10's build) gives
+SIGNOFF PASS for releases 2.0, 1.0 and 1.1 under the release bars.
 
 Nothing is in `signoff/pending`. The documents, model, testbench, frozen RTL,
 constraints, flow, checks, hand-off views and integration notes are closed for every
