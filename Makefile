@@ -27,7 +27,7 @@ endif
 GRADE_INPUTS = $(if $(CLK_PERIOD_PS),echo "clock period $(CLK_PERIOD_PS) ps";)
 
 # a stage's settings files, the grade's own among them: $(call settings,NAME...)
-settings = $(foreach name,$(1),flow/settings/$(name).tcl $(if $(GRADE_SETTINGS),$(wildcard $(GRADE_SETTINGS)/$(name).tcl)))
+settings = $(foreach name,$(1),flow/settings/$(name).tcl $(foreach folder,$(GRADE_SETTINGS),$(wildcard $(folder)/$(name).tcl)))
 
 # the floorplan DEF of a released layout whose pins a build keeps
 PIN_SOURCE ?=
@@ -40,6 +40,7 @@ include tb/recip.mk
 include doc/integration.mk
 include eco/eco.mk
 include speed/speed.mk
+include spare/spare.mk
 
 SHELL := bash
 .SHELLFLAGS := -o pipefail -ec
@@ -60,9 +61,9 @@ define run_stage
 	echo "$(1): $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: synth floorplan pdn scan_swap place_global scan_stitch place_detail cts route_global route_detail eco gds \
+.PHONY: synth floorplan pdn scan_swap spare place_global scan_stitch place_detail cts route_global route_detail eco gds \
 	clock-check ci-flow flow-checks \
-	check-floorplan check-floorplan-fails scan-shift scan-shift-fails reset-sim \
+	check-floorplan check-floorplan-fails check-spare-fails scan-shift scan-shift-fails reset-sim \
 	reset-sim-fails ir-estimate early equivalence outline versions clean ci ci-signoff FORCE \
 	signoff eco-signoff eco-signoff-inputs release signoff-ir-map own-floorplan own-clock own-scan_shift own-reset
 
@@ -74,6 +75,7 @@ place_global: $(BUILD)/place_global/place_global.odb
 scan_stitch: $(BUILD)/scan_stitch/scan_stitch.odb
 place_detail: $(BUILD)/place_detail/place_detail.odb
 cts: $(BUILD)/cts/cts.odb
+spare: $(BUILD)/spare/spare.odb
 route_global: $(BUILD)/route_global/route_global.odb
 route_detail: $(BUILD)/route_detail/route_detail.odb
 eco: $(BUILD)/eco/eco.odb
@@ -109,11 +111,21 @@ $(BUILD)/scan_swap/inputs.sha: $(BUILD)/pdn/pdn.odb FORCE
 $(BUILD)/scan_swap/scan_swap.odb: $(BUILD)/scan_swap/inputs.sha
 	$(call run_stage,scan_swap,INPUT_DB=$(BUILD)/pdn/pdn.odb)
 
-$(BUILD)/place_global/inputs.sha: $(BUILD)/scan_swap/scan_swap.odb FORCE
+# a production base places its spare-cell groups, fixed, ahead of global placement
+SPARES ?=
+PLACE_INPUT := $(if $(SPARES),spare,scan_swap)
+
+$(BUILD)/spare/inputs.sha: $(BUILD)/scan_swap/scan_swap.odb FORCE
+	@{ $(GRADE_INPUTS) sha256sum $< flow/spare.tcl $(KIT) $(call settings,floorplan spare); } | $(STAMP) $@
+
+$(BUILD)/spare/spare.odb: $(BUILD)/spare/inputs.sha
+	$(call run_stage,spare,INPUT_DB=$(BUILD)/scan_swap/scan_swap.odb)
+
+$(BUILD)/place_global/inputs.sha: $(BUILD)/$(PLACE_INPUT)/$(PLACE_INPUT).odb FORCE
 	@{ $(GRADE_INPUTS) sha256sum $< flow/place_global.tcl $(OPEN_STAGE) $(call settings,place); } | $(STAMP) $@
 
 $(BUILD)/place_global/place_global.odb: $(BUILD)/place_global/inputs.sha
-	$(call run_stage,place_global,INPUT_DB=$(BUILD)/scan_swap/scan_swap.odb FLOW_SDC=$(FLOW_SDC))
+	$(call run_stage,place_global,INPUT_DB=$(BUILD)/$(PLACE_INPUT)/$(PLACE_INPUT).odb FLOW_SDC=$(FLOW_SDC))
 
 $(BUILD)/scan_stitch/inputs.sha: $(BUILD)/place_global/place_global.odb FORCE
 	@{ $(GRADE_INPUTS) sha256sum $< flow/scan_stitch.tcl $(OPEN_STAGE) $(call settings,scan); } | $(STAMP) $@
@@ -186,7 +198,20 @@ flow-checks: $(CHECK_DB)
 	done
 
 check-floorplan: $(CHECK_DB)
-	python3 flow/checks/floorplan_check.py $(CHECK_DEF)
+	python3 flow/checks/floorplan_check.py $(CHECK_DEF) $(if $(SPARES),--spares)
+
+# a base with spares: the check must fail on a copy with one spare gate resized and one group
+# taken away (renamed), which leaves a hole beside the map banks
+SPARE_DAMAGE := -e 's/- spare_07_nand2_1 NAND2x1_/- spare_07_nand2_1 NAND2xp5_/' -e 's/- spare_40_/- moved_40_/'
+check-spare-fails: $(CHECK_DB)
+	@mkdir -p $(BUILD)/checks
+	@sed $(SPARE_DAMAGE) $(CHECK_DEF) > $(BUILD)/checks/damaged_spares.def
+	@if python3 flow/checks/floorplan_check.py $(BUILD)/checks/damaged_spares.def --spares > $(BUILD)/checks/damaged_spares.log; then \
+	  echo "floorplan check passed damaged spare groups"; exit 1; fi
+	@grep '^FAIL  spare' $(BUILD)/checks/damaged_spares.log
+	@grep -q '^FAIL  spare groups .*group 07 holds NAND2x1_ASAP7_75t_L 1, NAND2xp5_ASAP7_75t_L 1' $(BUILD)/checks/damaged_spares.log
+	@grep -q '^FAIL  spare reach' $(BUILD)/checks/damaged_spares.log
+	@echo "floorplan check: fails on a resized spare gate and a missing group, as it must"
 
 # the floorplan check must fail on a copy of the placed DEF with one map bank turned
 check-floorplan-fails: $(CHECK_DB)

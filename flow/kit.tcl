@@ -31,13 +31,16 @@ set rc_script $kit_dir/setRC.tcl
 # options that only the router spells its own way
 source tools/router_options.tcl
 
-# a stage's settings, then a speed grade's own values for that stage where its build names a
-# folder of them (GRADE_SETTINGS)
+# a stage's settings, then a speed grade's own values for that stage where its build names
+# folders of them (GRADE_SETTINGS, read in order)
 proc load_settings {args} {
   foreach name $args {
     uplevel #0 [list source flow/settings/$name.tcl]
-    if {[info exists ::env(GRADE_SETTINGS)] && [file exists $::env(GRADE_SETTINGS)/$name.tcl]} {
-      uplevel #0 [list source $::env(GRADE_SETTINGS)/$name.tcl]
+    if {![info exists ::env(GRADE_SETTINGS)]} continue
+    foreach folder $::env(GRADE_SETTINGS) {
+      if {[file exists $folder/$name.tcl]} {
+        uplevel #0 [list source $folder/$name.tcl]
+      }
     }
   }
 }

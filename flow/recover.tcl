@@ -68,6 +68,9 @@ proc recover_timing {inst} {
 }
 
 proc recover_movable {inst} {
+  if {[$inst isDoNotTouch]} {
+    return 0
+  }
   set master [[$inst getMaster] getName]
   if {[regexp {^(DFF|SDF|DHL|DLL|ICG|TAP|FILL|DECAP|TIE|HB)} $master]} {
     return 0
@@ -82,6 +85,36 @@ proc recover_movable {inst} {
   return 1
 }
 
+# cells in the fan-in of the control units' registers, clock gates and outputs keep a floor of
+# their own, so that a later metal fix on them still has slack to spend
+set control_cells [dict create]
+if {[info exists recover_control_units] && [llength $recover_control_units]} {
+  set endpoints {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]} continue
+    set name [$inst getName]
+    if {![regexp {^([^.]+)\.} $name -> unit] || $unit ni $recover_control_units} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ne "CLOCK"} {
+        lappend endpoints [get_pins $name/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  lappend endpoints {*}[all_outputs]
+  foreach cell [get_fanin -to $endpoints -flat -only_cells] {
+    dict set control_cells [get_full_name $cell] 1
+  }
+  puts "recover: [dict size $control_cells] cells feed $recover_control_units and the outputs"
+}
+
+proc recover_floor {inst} {
+  global control_cells recover_slack recover_control_slack
+  if {[dict exists $control_cells [$inst getName]]} {
+    return $recover_control_slack
+  }
+  return $recover_slack
+}
+
 # one pass, in chunks from the most slack down: each candidate takes the master that $pick
 # names, and those whose timing then breaks the floor take their old master back
 proc recover_pass {pick} {
@@ -94,7 +127,7 @@ proc recover_pass {pick} {
     set new [$pick $master]
     if {$new eq ""} continue
     lassign [recover_timing $inst] slack slew
-    if {$slack >= $recover_slack + 5} {
+    if {$slack >= [recover_floor $inst] + 5} {
       lappend candidates [list $inst $master $new $slack]
     }
   }
@@ -113,7 +146,7 @@ proc recover_pass {pick} {
       set kept {}
       foreach entry $changed {
         lassign [recover_timing [lindex $entry 0]] slack slew
-        if {$slack < $recover_slack || $slew > $recover_slew} {
+        if {$slack < [recover_floor [lindex $entry 0]] || $slew > $recover_slew} {
           lappend back $entry
         } else {
           lappend kept $entry

@@ -6,6 +6,7 @@ import subprocess
 import sys
 
 SETTINGS = ["common", "floorplan", "scan"]
+SPARE_SETTINGS = ["spare"]
 
 # the settings are Tcl; tclsh flattens the ones the checks need into lines of words
 DUMP = r"""
@@ -18,6 +19,11 @@ foreach name {site_width row_height core_sites core_rows core_margin target_util
   puts "value $name [set $name]"
 }
 foreach {name span} $zones { puts "zone $name $span" }
+if {[info exists spare_group]} {
+  puts "value spare_reach $spare_reach"
+  puts "value spare_area_limit $spare_area_limit"
+  foreach {master count} $spare_group { puts "spare $master $count" }
+}
 foreach {ports edge span} $pin_regions { puts "pins $edge $span $ports" }
 foreach lef [concat $cell_lefs $sram_lefs] { puts "lef $lef" }
 """
@@ -25,10 +31,10 @@ foreach lef [concat $cell_lefs $sram_lefs] { puts "lef $lef" }
 SIDES = {"top": "north", "bottom": "south", "left": "west", "right": "east"}
 
 
-def read_settings():
-    script = subprocess.run(["tclsh"], input=DUMP.replace("$argv", "{" + " ".join(SETTINGS) + "}"),
+def read_settings(names):
+    script = subprocess.run(["tclsh"], input=DUMP.replace("$argv", "{" + " ".join(names) + "}"),
                             capture_output=True, text=True, check=True)
-    settings = {"zones": {}, "pins": [], "lefs": []}
+    settings = {"zones": {}, "pins": [], "lefs": [], "spare": {}}
     for line in script.stdout.splitlines():
         words = line.split()
         if words[0] == "value":
@@ -43,6 +49,8 @@ def read_settings():
             settings["pins"].append((SIDES[words[1]], float(words[2]), float(words[3]), words[4:]))
         elif words[0] == "lef":
             settings["lefs"].append(words[1])
+        elif words[0] == "spare":
+            settings["spare"][words[1]] = int(words[2])
     return settings
 
 
@@ -93,6 +101,8 @@ def read_def(path):
             components[unescape(words[0])] = (words[1], None, None, None)
             continue
         components[unescape(words[0])] = (words[1], int(place.group(2)), int(place.group(3)), place.group(4))
+        if place.group(1) == "FIXED":
+            design.setdefault("fixed", set()).add(unescape(words[0]))
     design["components"] = components
     pins = {}
     for entry in statements(text, "PINS"):
@@ -151,9 +161,10 @@ def layer_number(layer):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
+    parser.add_argument("--spares", action="store_true", help="the layout must hold the spare-cell groups")
     arguments = parser.parse_args()
 
-    settings = read_settings()
+    settings = read_settings(SETTINGS + (SPARE_SETTINGS if arguments.spares else []))
     sizes = read_lef_sizes(settings["lefs"])
     design = read_def(arguments.def_file)
     check = Checker()
@@ -392,11 +403,65 @@ def main():
     check.report("routing layers", not layer_problems, "; ".join(layer_problems[:5]) or
                  "signals on %s, M8 and M9 for VDD and VSS alone" % settings["signal_layers"])
 
+    if arguments.spares:
+        check_spares(check, settings, design, cells, rows, microns)
+
     if check.failures:
         print("floorplan check: %d failed" % check.failures)
         return 1
     print("floorplan check: passed")
     return 0
+
+
+def check_spares(check, settings, design, cells, rows, microns):
+    """spare groups complete, fixed and unresized, and within reach of every row point"""
+    wanted = settings["spare"]
+    groups = {}
+    for name, entry in cells.items():
+        match = re.match(r"spare_(\d+)_", name)
+        if match:
+            groups.setdefault(match.group(1), []).append((name, entry))
+    problems = []
+    fixed = design.get("fixed", set())
+    boxes = []
+    for group, members in sorted(groups.items()):
+        found = {}
+        for name, (master, x, y, width, height, _) in members:
+            found[master] = found.get(master, 0) + 1
+            if name not in fixed:
+                problems.append("%s is not fixed" % name)
+        if found != wanted:
+            odd = sorted(set(found.items()) ^ set(wanted.items()))
+            problems.append("group %s holds %s" % (group, ", ".join("%s %d" % item for item in odd)))
+        boxes.append((min(entry[1] for _, entry in members), min(entry[2] for _, entry in members),
+                      max(entry[1] + entry[3] for _, entry in members), max(entry[2] + entry[4] for _, entry in members)))
+    if not groups:
+        problems.append("no spare group")
+    spare_area = sum(entry[3] * entry[4] for name, entry in cells.items() if name.startswith("spare_"))
+    share = 100 * spare_area / sum(entry[3] * entry[4] for entry in cells.values())
+    if share > settings["spare_area_limit"]:
+        problems.append("spare cells take %.2f%% of the cell area" % share)
+    check.report("spare groups", not problems, "; ".join(problems[:5]) or
+                 "%d groups of %d cells, %.1f um2 (%.2f%% of the cells, limit %.1f%%), fixed and of their masters" %
+                 (len(groups), sum(wanted.values()), spare_area, share, settings["spare_area_limit"]))
+
+    # every row point, every half micron along the row edges, against the nearest group box
+    worst = (0.0, None)
+    heights = sorted({microns(row[1]) for row in rows} | {microns(row[1]) + settings["row_height"] for row in rows})
+    for row in rows:
+        left, right = microns(row[0]), microns(row[2])
+        bottom = microns(row[1])
+        for y in (value for value in heights if bottom - 1e-6 <= value <= bottom + settings["row_height"] + 1e-6):
+            steps = int((right - left) / 0.5)
+            for x in [left + 0.5 * step for step in range(steps + 1)] + [right]:
+                nearest = min((max(0.0, box[0] - x, x - box[2]) ** 2 + max(0.0, box[1] - y, y - box[3]) ** 2) ** 0.5
+                              for box in boxes) if boxes else float("inf")
+                if nearest > worst[0]:
+                    worst = (nearest, (x, y))
+    reach = settings["spare_reach"]
+    where = "at (%.1f, %.1f) um" % worst[1] if worst[1] else ""
+    check.report("spare reach", worst[0] <= reach,
+                 "farthest row point %s is %.1f um from a group (limit %.0f um)" % (where, worst[0], reach))
 
 
 if __name__ == "__main__":

@@ -1,0 +1,24 @@
+# Release 2.1: the speed grade's production base, with spare-cell groups
+#
+# Release 2.0's patched sources, period, settings and slot, built in a folder of its own with
+# the spare stage ahead of global placement and the base's own settings (spare/settings) read
+# after the grade's. Release 2.0's build is not touched.
+
+SPARE_NAME := $(TOP)_spare
+SPARE_BUILD := build/$(SPARE_NAME)
+SPARE_CONFIG := signoff/$(SPARE_NAME).toml
+SPARE_SIGNOFF_OUT ?= build/signoff/$(SPARE_NAME)
+
+SPARE_MAKE = $(MAKE) --no-print-directory BUILD=$(SPARE_BUILD) DESIGN_JSON=$(GRADE_DESIGN) \
+	CLK_PERIOD_PS=$(GRADE_PERIOD_PS) GRADE_SETTINGS="speed/settings spare/settings" SPARES=1 \
+	SIGNOFF_CONFIG=$(SPARE_CONFIG) SIGNOFF_OUT=$(SPARE_SIGNOFF_OUT) PIN_SOURCE=$(RELEASE_PINS) \
+	VIEWS_PARASITICS=signoff IR_DIR=$(SPARE_BUILD)/ir BENCH_ARGS=+period_ns=$(GRADE_PERIOD_NS)
+
+.PHONY: spare-base spare-signoff spare-signoff-inputs spare-ci
+
+spare-base: $(GRADE_DESIGN) $(RELEASE_PINS)
+	@$(SPARE_MAKE) gds
+
+# make spare-STAGE runs STAGE in the base's folder (spare-place_global, spare-views, ...)
+spare-%: $(GRADE_DESIGN) $(RELEASE_PINS) FORCE
+	@$(SPARE_MAKE) $*
