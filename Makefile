@@ -41,6 +41,7 @@ include doc/integration.mk
 include eco/eco.mk
 include speed/speed.mk
 include spare/spare.mk
+include eco/eco2.mk
 
 SHELL := bash
 .SHELLFLAGS := -o pipefail -ec

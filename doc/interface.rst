@@ -164,9 +164,17 @@ A configuration packet that writes a negative value to a variance or noise
 register is accepted like any other configuration packet. Nothing else is seen
 at the ports, because no flag, count or output word reports the clamp. It shows
 only in the fits that follow, which use zero in place of the written value. This
-is the behaviour of releases 1.1 and 2.0. Release 1.0 stores the value as
-written. Release 2.0 runs ``clk`` at 998 ps and behaves at the ports exactly as
-release 1.1, cycle for cycle.
+is the behaviour from release 1.1 on. Release 1.0 stores the value as written.
+Release 2.0 runs ``clk`` at 998 ps and behaves at the ports exactly as release
+1.1, cycle for cycle.
+
+From release 2.2, a configuration packet that writes the gate (address 11) with
+data bit 23 set is accepted and dropped. The gate keeps its value, and the
+unknown-packet count in the words that follow goes up by one, saturating at 63,
+as for a packet of an unknown type. The count goes up once for each such packet,
+in the cycle it is accepted, however long a stall holds it in the input
+register. A write with bit 23 clear is stored, and reset clears the gate.
+Releases 1.0 to 2.1 store the negative value as written.
 
 Where requests meet
 ===================
@@ -215,7 +223,8 @@ Where requests meet
        after the write, once the write's own cycle has passed, sees the new
        value. From release 1.1 a negative write to a variance or noise
        register (addresses 9, 10 and 12 to 19) stores zero, and the clusters
-       that see the write use zero.
+       that see the write use zero. From release 2.2 a write to the gate with
+       bit 23 set is refused, so no cluster sees it.
    * - output register
      - finished tracks
      - Round-robin among finished tracks, from the track after the one last

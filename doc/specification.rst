@@ -160,12 +160,18 @@ addresses 9, 10 and 12 to 19) never hold a negative value. A write whose data
 has bit 23 set stores zero in them, and every later fit uses zero. A write of
 zero or of a positive value, up to 2^23 - 1, is stored as written. This holds
 from release 1.1 (ECO 1). Release 1.0 stores the value as written in every
-register, so a negative variance or noise term reaches the fit there. Every
-other register stores a negative value as written. The conversion and map
-registers are positions and offsets, which are negative in normal use, and the
-gate is a bound on the chi-square. A negative gate makes every cluster after the
-first an outlier, which writes back the prediction P'' without a gain, so it
-cannot turn a variance negative.
+register, so a negative variance or noise term reaches the fit there. The
+conversion and map registers store a negative value as written, because they
+are positions and offsets, which are negative in normal use.
+
+The gate (address 11) is a bound on the chi-square and never holds a negative
+value from release 2.2 on. A write to it whose data has bit 23 set is refused.
+The packet is accepted and dropped, the gate keeps its value, and the
+unknown-packet count goes up by one, as for a packet of an unknown type. A write
+with bit 23 clear is stored as written, and reset clears the gate as it clears
+every register. Releases 1.0 to 2.1 store a negative gate as written. It makes
+every cluster after the first an outlier, which writes back the prediction P''
+without a gain, so it cannot turn a variance negative.
 
 .. list-table::
    :header-rows: 1
@@ -221,7 +227,8 @@ cannot turn a variance negative.
    * - 11
      - gate
      - 24 signed, LSB 2^-4
-     - chi-square bound of the gate
+     - chi-square bound of the gate, a write with bit 23 set is refused from
+       release 2.2
    * - 12
      - q_ms
      - 24 signed
@@ -949,12 +956,17 @@ Errors
        applied
    * - unknown packet type
      - dropped and counted in the unknown-packet count
+   * - write to the gate (address 11) with data bit 23 set
+     - from release 2.2, dropped and counted in the unknown-packet count, and
+       the gate keeps its value. Releases 1.0 to 2.1 store the value
    * - map write with two nodes in one bank
      - the higher node is written
 
 A track is open at the front end from the acceptance of its seed to the
-acceptance of its cluster with the last flag. Both counts saturate, and are
-cleared only by reset.
+acceptance of its cluster with the last flag. The dropped-cluster count
+saturates at 255 and the unknown-packet count at 63. Both are cleared only by
+reset. A refused gate write counts once, when it is accepted, however long a
+stall holds it in the input register.
 
 Reset
 =====
@@ -1330,6 +1342,16 @@ separated by commas, which then run one after the other.
        and the gate, with tracks fitted after each write. Last, with a flat map,
        tracks whose clusters meet the prediction exactly, which are outliers only
        while the gate is below zero
+   * - ``random,negative_gate``
+     - release 2.2 only, in place of ``random`` at seeds 1 and 2. After it, gate
+       writes of -1, -2^23 and other negative values, each after a positive
+       one, with tracks fitted after each and with a flat map as above. Then
+       refused gate writes among seeds at the port's rate until a stall holds
+       one in the input register, two before an idle stream, refused writes and
+       unknown packets up to the count's limit and past it, positive, negative
+       and positive writes back to back and the reverse, a reset while the input
+       register holds refused writes, and a refused write in the first cycle
+       after it
    * - ``errors``
      - full-range registers, stray clusters, unknown packets, map writes with two
        nodes in one bank, and saturated counts and sums

@@ -286,6 +286,10 @@ def main():
                         help="output ports that the layout adds or rewires, such as scan outputs")
     parser.add_argument("--layout-pins", nargs="*", default=[],
                         help="register pins that only the layout has, such as scan inputs")
+    parser.add_argument("--patterns", type=int, default=2048,
+                        help="random patterns; a change under a rare condition needs many")
+    parser.add_argument("--layout-cells", nargs="*", default=[],
+                        help="cells that only the layout has, such as spare cells (name patterns)")
     arguments = parser.parse_args()
 
     released = Netlist(arguments.released)
@@ -298,7 +302,7 @@ def main():
     if unknown:
         print("FAIL  no Liberty function for " + ", ".join(unknown))
         return 1
-    simulation = Signatures(functions)
+    simulation = Signatures(functions, arguments.patterns)
     released_values = simulation.of_netlist(released)
     patched_values = simulation.of_netlist(patched)
     keys = Keys()
@@ -329,7 +333,8 @@ def main():
             return by_key[patched_keys[net]][1]
         return None
 
-    released_sinks = sinks(released, arguments.ignore_ports)
+    released_sinks = {name: value for name, value in sinks(released, arguments.ignore_ports).items()
+                      if not any(fnmatch.fnmatchcase(name[0], pattern) for pattern in arguments.layout_cells)}
     patched_sinks = sinks(patched, arguments.ignore_ports)
     problems = []
     for name in sorted(set(patched_sinks) - set(released_sinks)):

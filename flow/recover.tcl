@@ -118,7 +118,7 @@ proc recover_floor {inst} {
 # one pass, in chunks from the most slack down: each candidate takes the master that $pick
 # names, and those whose timing then breaks the floor take their old master back
 proc recover_pass {pick} {
-  global block recover_slack recover_slew
+  global block recover_slack recover_slew recover_chunk
   set floor_wns [expr {min([worst_slack -max], $recover_slack)}]
   set candidates {}
   foreach inst [$block getInsts] {
@@ -134,8 +134,8 @@ proc recover_pass {pick} {
   set candidates [lsort -real -decreasing -index 3 $candidates]
 
   set changed {}
-  for {set first 0} {$first < [llength $candidates]} {incr first 2000} {
-    set chunk [lrange $candidates $first [expr {$first + 1999}]]
+  for {set first 0} {$first < [llength $candidates]} {incr first $recover_chunk} {
+    set chunk [lrange $candidates $first [expr {$first + $recover_chunk - 1}]]
     foreach entry $chunk {
       lassign $entry inst master new
       replace_cell [$inst getName] $new

@@ -212,7 +212,7 @@ def main():
     cell_area = sum(entry[3] * entry[4] for entry in cells.values())
     utilization = 100 * (macro_area + cell_area) / (core_width * core_height)
     check.report("utilization", abs(utilization - settings["target_utilization"]) <= settings["utilization_tolerance"],
-                 "%.1f%% (cells %.0f um2, macros %.0f um2) against %.0f%% +- %.0f" %
+                 "%.2f%% (cells %.0f um2, macros %.0f um2) against %.0f%% +- %.0f" %
                  (utilization, cell_area, macro_area, settings["target_utilization"], settings["utilization_tolerance"]))
 
     # macro zones, edges and orientations

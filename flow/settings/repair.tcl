@@ -8,6 +8,9 @@ set hold_margin 10
 set recover_slack 0
 set recover_slew 240
 
+# cells changed at a time; a chunk that takes the worst slack below its start goes back whole
+set recover_chunk 2000
+
 # options added to each hold repair before routing (release 1.0 adds none)
 set hold_options {}
 

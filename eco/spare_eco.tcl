@@ -1,0 +1,309 @@
+source flow/open_stage.tcl
+load_settings repair route eco
+
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set db [ord::get_db]
+set name $::env(ECO_NAME)
+
+# every cell of the base, to show that none is added, removed, moved or resized
+set base {}
+foreach inst [$block getInsts] {
+  dict set base [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# the plan: spare gates, and the sinks that they take over
+set gates {}
+set sinks {}
+proc spare_gate {gate master pins} {
+  global gates
+  lappend gates [list $gate $master $pins]
+}
+proc spare_sink {cell pin reference} {
+  global sinks
+  lappend sinks [list $cell $pin $reference]
+}
+source $::env(SPARE_PLAN)
+
+extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
+proc sink_slack {cell pin} {
+  set slack [get_property [get_pins $cell/$pin] slack_max]
+  return [expr {$slack eq "" || $slack eq "INF" ? "none" : [format %.1f $slack]}]
+}
+set report [open $out/paths.txt w]
+puts $report "# sink, setup slack at SS (ps): base, global routes, extracted"
+foreach sink $sinks {
+  lassign $sink cell pin
+  dict set before "$cell/$pin" [sink_slack $cell $pin]
+}
+puts "eco: base, setup [format %.2f [worst_slack -max]] ps, hold [format %.2f [worst_slack -min]] ps"
+
+global_route -start_incremental
+
+# nets of the plan's references
+proc reference_net {reference} {
+  global block name
+  lassign $reference kind first second third
+  switch $kind {
+    pin {
+      set inst [$block findInst $first]
+      if {$inst ne "NULL" && [[$inst findITerm $second] getNet] ne "NULL"} {
+        return [[$inst findITerm $second] getNet]
+      }
+      set net [$block findNet $third]
+      if {$net eq "NULL"} {
+        error "eco: no net for $first/$second ($third)"
+      }
+      return $net
+    }
+    port {
+      return [[$block findBTerm $first] getNet]
+    }
+    new {
+      set net [$block findNet ${name}_$first]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block ${name}_$first]
+      }
+      return $net
+    }
+  }
+  error "eco: reference $reference has no net here"
+}
+
+# free spare gates by master: a spare is free while its output joins no net
+set free {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  set master [[$inst getMaster] getName]
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output $iterm
+    }
+  }
+  if {$output ne "" && [$output getNet] eq "NULL"} {
+    dict lappend free $master $inst
+  }
+}
+
+# the sinks' new nets get their loads first, so that the gates that drive them see them
+set touched {}
+foreach sink $sinks {
+  lassign $sink cell pin reference
+  set iterm [[$block findInst $cell] findITerm $pin]
+  set old [$iterm getNet]
+  $iterm disconnect
+  dict set touched [$old getName] $old
+  set net [reference_net $reference]
+  $iterm connect $net
+  dict set touched [$net getName] $net
+}
+
+# where each gate goes: the mean of the places of the cells that drive its inputs and of the
+# loads of its output, relaxed over the plan's own gates, so that a chain spreads evenly from
+# its drivers to its sinks rather than gathering where a wide net's loads lie
+proc driver_place {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lassign [$bterm getFirstPinLocation] found x y
+    if {$found} {
+      return [list $x $y]
+    }
+  }
+  return ""
+}
+set drives {}
+foreach gate $gates {
+  lassign $gate gate_name master pins
+  foreach connection $pins {
+    if {[lindex $connection 1] eq "new" && [lindex $connection 0] in {Y}} {
+      dict set drives [lindex $connection 2] $gate_name
+    }
+  }
+}
+set fixed {}
+set links {}
+foreach gate $gates {
+  lassign $gate gate_name master pins
+  dict set fixed $gate_name {}
+  dict set links $gate_name {}
+  foreach connection $pins {
+    lassign $connection pin kind first
+    if {$kind eq "const"} continue
+    if {$pin eq "Y"} {
+      foreach other $gates {
+        foreach load [lindex $other 2] {
+          if {[lindex $load 0] ne "Y" && [lrange $load 1 2] eq [list new $first]} {
+            dict lappend links $gate_name [lindex $other 0]
+          }
+        }
+      }
+      foreach sink $sinks {
+        if {[lindex $sink 2] eq [list new $first]} {
+          dict lappend fixed $gate_name [[$block findInst [lindex $sink 0]] getLocation]
+        }
+      }
+    } elseif {$kind eq "new"} {
+      dict lappend links $gate_name [dict get $drives $first]
+    } else {
+      set place [driver_place [reference_net [lrange $connection 1 end]]]
+      if {$place ne ""} {
+        dict lappend fixed $gate_name $place
+      }
+    }
+  }
+}
+set place {}
+foreach gate $gates {
+  set points [dict get $fixed [lindex $gate 0]]
+  if {[llength $points] == 0} {
+    set points [list [list 0 0]]
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach point $points {
+    incr sum_x [lindex $point 0]
+    incr sum_y [lindex $point 1]
+  }
+  dict set place [lindex $gate 0] [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+}
+for {set round 0} {$round < 100} {incr round} {
+  foreach gate $gates {
+    set gate_name [lindex $gate 0]
+    set points [dict get $fixed $gate_name]
+    foreach other [dict get $links $gate_name] {
+      lappend points [dict get $place $other]
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach point $points {
+      set sum_x [expr {$sum_x + [lindex $point 0]}]
+      set sum_y [expr {$sum_y + [lindex $point 1]}]
+    }
+    dict set place $gate_name [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+  }
+}
+
+# each gate, in the plan's order, takes the free spare of its master nearest its place
+set used {}
+foreach gate $gates {
+  lassign $gate gate_name master pins
+  lassign [dict get $place $gate_name] x y
+  if {![dict exists $free $master] || [llength [dict get $free $master]] == 0} {
+    error "eco: no free spare $master left"
+  }
+  set best ""
+  set best_distance 1e18
+  foreach inst [dict get $free $master] {
+    lassign [$inst getLocation] spare_x spare_y
+    set distance [expr {hypot($spare_x - $x, $spare_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $best]
+  regexp {^(spare_[0-9]+)_} [$best getName] -> group
+  $best setDoNotTouch 0
+  foreach connection $pins {
+    set pin [lindex $connection 0]
+    set reference [lrange $connection 1 end]
+    set iterm [$best findITerm $pin]
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+      $old setDoNotTouch 0
+      $iterm disconnect
+      dict set touched [$old getName] $old
+    }
+    if {[lindex $reference 0] eq "const"} {
+      set net [$block findNet ${group}_tie_[expr {[lindex $reference 1] ? "high" : "low"}]]
+    } else {
+      set net [reference_net $reference]
+    }
+    $iterm connect $net
+    dict set touched [$net getName] $net
+  }
+  $best setDoNotTouch 1
+  lassign [$best getLocation] spare_x spare_y
+  lappend used [list $gate_name [$best getName] $master [format %.1f [expr {$x / 1000.0}]] \
+    [format %.1f [expr {$y / 1000.0}]] [format %.1f [expr {$best_distance / 1000.0}]]]
+}
+foreach net [dict values $touched] {
+  if {[string match spare_*_tie_* [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+
+set spares [open $out/spares.txt w]
+puts $spares "# plan gate, spare cell, master, its place x and y, distance of the spare from it (um)"
+foreach entry $used {
+  puts $spares [join $entry " "]
+}
+close $spares
+puts "eco: [llength $used] spare gates used, [dict size $touched] nets touched"
+
+# the touched nets lose their wires and are routed again around the others, fill in place
+dict for {net_name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $out/congestion.rpt
+estimate_parasitics -global_routing
+foreach sink $sinks {
+  lassign $sink cell pin
+  dict set global "$cell/$pin" [sink_slack $cell $pin]
+}
+puts "eco: global routes, setup [format %.2f [worst_slack -max]] ps, hold [format %.2f [worst_slack -min]] ps"
+
+detailed_route -output_drc $out/drc.rpt -droute_time_limit $route_time_limit -verbose 1
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+check_placement -verbose
+detailed_route -check_only -output_drc $out/drc_final.rpt
+
+# the base layers are the base's
+set changes 0
+foreach inst [$block getInsts] {
+  set inst_name [$inst getName]
+  if {![dict exists $base $inst_name]} {
+    puts "eco: $inst_name added"
+    incr changes
+    continue
+  }
+  if {[dict get $base $inst_name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    puts "eco: $inst_name moved or resized"
+    incr changes
+  }
+  dict unset base $inst_name
+}
+incr changes [dict size $base]
+if {$changes} {
+  error "eco: $changes cells of the base changed"
+}
+
+write_db $out/$name.odb
+write_def $out/$name.def
+write_verilog $out/$name.v
+
+extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
+foreach sink $sinks {
+  lassign $sink cell pin
+  puts $report "$cell/$pin [dict get $before $cell/$pin] [dict get $global $cell/$pin] [sink_slack $cell $pin]"
+}
+close $report
+report_checks -path_delay max -through [get_pins -of_objects [get_cells [lmap entry $used { lindex $entry 1 }]]] \
+  -group_path_count 4 -endpoint_path_count 2 -fields {capacitance slew fanout} > $out/eco_paths.rpt
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -scenes ss -group_path_count 5 -format end > $out/setup_ss.rpt
+report_checks -path_delay min -scenes ff -group_path_count 5 -format end > $out/hold_ff.rpt
+puts "eco: final, setup [format %.2f [worst_slack -max]] ps, hold [format %.2f [worst_slack -min]] ps"
