@@ -64,7 +64,7 @@ endef
 
 .PHONY: synth floorplan pdn scan_swap spare place_global scan_stitch place_detail cts route_global route_detail eco gds \
 	clock-check ci-flow flow-checks \
-	check-floorplan check-floorplan-fails check-spare-fails scan-shift scan-shift-fails reset-sim \
+	check-floorplan check-floorplan-fails check-spare-fails spare-scan-fails scan-shift scan-shift-fails reset-sim \
 	reset-sim-fails ir-estimate early equivalence outline versions clean ci ci-signoff FORCE \
 	signoff eco-signoff eco-signoff-inputs release signoff-ir-map own-floorplan own-clock own-scan_shift own-reset
 
@@ -210,7 +210,7 @@ check-spare-fails: $(CHECK_DB)
 	@if python3 flow/checks/floorplan_check.py $(BUILD)/checks/damaged_spares.def --spares > $(BUILD)/checks/damaged_spares.log; then \
 	  echo "floorplan check passed damaged spare groups"; exit 1; fi
 	@grep '^FAIL  spare' $(BUILD)/checks/damaged_spares.log
-	@grep -q '^FAIL  spare groups .*group 07 holds NAND2x1_ASAP7_75t_L 1, NAND2xp5_ASAP7_75t_L 1' $(BUILD)/checks/damaged_spares.log
+	@grep -q '^FAIL  spare groups .*group 07 holds NAND2x1_ASAP7_75t_L 1 of 2, NAND2xp5_ASAP7_75t_L 1 of 0' $(BUILD)/checks/damaged_spares.log
 	@grep -q '^FAIL  spare reach' $(BUILD)/checks/damaged_spares.log
 	@echo "floorplan check: fails on a resized spare gate and a missing group, as it must"
 
@@ -277,6 +277,19 @@ scan-shift-fails: $(SIM_NETLIST)
 	@grep -q '^scan shift: 14 passed, 2 failed' $(SIM_DIR)/crossed_chains.log
 	@test $$(grep -cE '^ *(3|9) .*FAIL$$' $(SIM_DIR)/crossed_chains.log) -eq 2
 	@echo "scan shift: fails on chains 3 and 9 crossed, as it must"
+
+# a base with spares: shift must fail on a copy of the netlist with one spare flop's scan enable
+# tied low, since that flop then loads its tied data input and breaks its chain
+TIED_SPARE := spare_07_sdfh_0
+spare-scan-fails: $(SIM_NETLIST)
+	@mkdir -p $(SIM_DIR)
+	@python3 flow/checks/tie_scan_enable.py $(SIM_NETLIST) $(TIED_SPARE) -o $(SIM_DIR)/tied_spare.v
+	$(call scan_files,$(SIM_DIR)/tied_spare.v,$(SIM_DIR)/tied_spare)
+	@if $(call SIM_RUN,$(SIM_DIR)/tied_spare.f,scan_shift_tb) > $(SIM_DIR)/tied_spare.log 2>&1; then \
+	  echo "scan shift passed a spare flop with its scan enable tied low"; exit 1; fi
+	@grep -v ' in fakeram' $(SIM_DIR)/tied_spare.log | grep -E '^scan shift|FAIL$$'
+	@grep -q '^scan shift: 15 passed, 1 failed' $(SIM_DIR)/tied_spare.log
+	@echo "scan shift: fails on a spare flop with its scan enable tied low, as it must"
 
 reset-sim: $(SIM_NETLIST)
 	@mkdir -p $(SIM_DIR)
@@ -375,13 +388,14 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 ci-signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(THREADS) --out $(BUILD)/ci
 
-# Five parts run side by side, each on its own share of the cores: release 1.0's sign-off
-# checks, the speed grade's, release 1.1's patched bench, and the flows of release 1.0 and of
-# the speed grade with their checks. The grade's mutant pass runs beside its bench and coverage
-# on a share of its own, and the grade's two need five threads each, since a run's bench build
-# takes four of its cores. Release 1.0's floorplan and the grade's sources come first, since
-# the grade keeps release 1.0's pins.
-CI_SHARES ?= sources=6 grade_sources=5 grade_mutants=5 eco_bench=3 flow=2 grade_flow=2
+# The parts run side by side, each on its own share of the cores: release 1.0's sign-off
+# checks, the speed grade's, the patched benches of releases 1.1 and 2.2, and the flows of
+# release 1.0, the speed grade and its spare-cell base with their checks. The grade's mutant pass
+# runs beside its bench and coverage on a share of its own, and the grade's two need five
+# threads each, since a run's bench build takes four of its cores. Release 1.0's floorplan and
+# the grade's sources come first, since the grade keeps release 1.0's pins. Release 2.1 shares
+# release 2.0's sources and bench.
+CI_SHARES ?= sources=6 grade_sources=5 grade_mutants=5 eco_bench=3 eco2_bench=3 flow=2 grade_flow=2 spare_flow=2
 ci_threads = $(patsubst $(1)=%,%,$(filter $(1)=%,$(CI_SHARES)))
 
 # prints a part's results and leaves a failure in status: $(call ci_report,TITLE,LOG)
@@ -400,6 +414,8 @@ ci: power-views
 	$(MAKE) --no-print-directory grade-bench THREADS=$(call ci_threads,grade_sources) > $(BUILD)/checks/grade_bench.log 2>&1 & grade_sources=$$!; \
 	$(MAKE) --no-print-directory grade-mutants THREADS=$(call ci_threads,grade_mutants) > $(BUILD)/checks/grade_mutants.log 2>&1 & grade_mutants=$$!; \
 	$(MAKE) --no-print-directory grade-ci THREADS=$(call ci_threads,grade_flow) > $(BUILD)/checks/grade_flow.log 2>&1 & grade_flow=$$!; \
+	$(MAKE) --no-print-directory spare-ci THREADS=$(call ci_threads,spare_flow) > $(BUILD)/checks/spare_flow.log 2>&1 & spare_flow=$$!; \
+	$(MAKE) --no-print-directory eco2-ci THREADS=$(call ci_threads,eco2_bench) > $(BUILD)/checks/eco2_bench.log 2>&1 & eco2_bench=$$!; \
 	status=0; \
 	{ $(MAKE) ci-flow check-floorplan-fails CHECK_STAGE=scan_stitch THREADS=$(call ci_threads,flow) && \
 	  $(MAKE) scan-shift scan-shift-fails reset-sim reset-sim-fails SIM_STAGE=scan_stitch THREADS=$(call ci_threads,flow) && \
@@ -410,6 +426,10 @@ ci: power-views
 	echo "release 2.0 flow: ended by $$(( $$(date +%s) - start )) s"; \
 	sed -n '/^flow checks\|^floorplan check\|^scan shift\|^reset\|^SIGNOFF\|^eqcheck\|PASS\|FAIL/p' $(BUILD)/checks/grade_flow.log | tail -n 40; \
 	grep -q '^grade ci: passed' $(BUILD)/checks/grade_flow.log || { tail -n 20 $(BUILD)/checks/grade_flow.log; status=1; }; \
+	wait $$spare_flow || status=1; \
+	echo "release 2.1 flow: ended by $$(( $$(date +%s) - start )) s"; \
+	sed -n '/^flow checks\|^floorplan check\|^scan shift\|^reset\|^SIGNOFF\|^FAIL\|PASS  spare/p' $(BUILD)/checks/spare_flow.log | tail -n 40; \
+	grep -q '^spare ci: passed' $(BUILD)/checks/spare_flow.log || { tail -n 20 $(BUILD)/checks/spare_flow.log; status=1; }; \
 	wait $$sources || status=1; \
 	echo "release 1.0 sign-off checks: ended by $$(( $$(date +%s) - start )) s"; \
 	$(call ci_report,release 1.0 sign-off checks,$(BUILD)/checks/ci_signoff.log); \
@@ -422,8 +442,12 @@ ci: power-views
 	wait $$eco_bench || status=1; \
 	echo "release 1.1 bench: ended by $$(( $$(date +%s) - start )) s"; \
 	$(call ci_report,release 1.1 bench,$(BUILD)/checks/eco_bench.log); \
+	wait $$eco2_bench || status=1; \
+	echo "release 2.2 bench: ended by $$(( $$(date +%s) - start )) s"; \
+	$(call ci_report,release 2.2 bench,$(BUILD)/checks/eco2_bench.log); \
+	grep 'negative_gate: fails' $(BUILD)/checks/eco2_bench.log || { tail -n 20 $(BUILD)/checks/eco2_bench.log; status=1; }; \
 	test $$status -eq 0; \
-	echo "ci: 15 passed, 0 failed"
+	echo "ci: passed"
 
 # the whole sign-off of the final layout, then the project's own checks on it: floorplan,
 # utilization and Vt mix, skew and insertion delay, scan shift and reset on the routed netlist.

@@ -1254,6 +1254,63 @@ before scan and repair. Every macro is flush with the core edge and on the site
 grid, and rows are cut 1.08 um from its edges, so that each map channel keeps
 about 6 um of rows for hold buffers at the SRAM inputs.
 
+Spare cells
+-----------
+
+From release 2.1 on, the base layers carry spare-cell groups, so that a fix found
+after the masks are made can be done in metal alone. The groups are placed and
+fixed after the power grid and before global placement, and every repair,
+resizing and recovery step leaves them as they are. Their names start with
+``spare_``. Every spare input is tied and every output is open. The spare
+flip-flop is clocked by ``clk``'s tree and stitched into a scan chain with its
+scan enable on ``scan_en``, so that the scan shift simulation covers it and a fix
+that uses it changes only its data input and functional output.
+
+.. list-table:: Spare group
+   :header-rows: 1
+
+   * - cell
+     - count
+     - reason
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2, 1
+     - the gates of any small fix, and an AND or OR with an inverter
+   * - ``INVx1``
+     - 2
+     - polarity and single-input fixes
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - a two-way select or a gated enable in one gate
+   * - ``XOR2x1``
+     - 1
+     - a compare or a parity bit
+   * - ``BUFx2``
+     - 1
+     - a long wire or a fanout split
+   * - ``SDFHx1``
+     - 1
+     - one register, of the design's scan flop type
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - the group's own constants, which also hold the spare inputs
+
+All gates are LVT at drive x1 or more, so that each can drive 25 um of wire. A
+group is 4.97 um wide in one row and takes 1.34 um2.
+
+Groups lie in three bands, 14.4, 43.2 and 72.0 um above the core's south edge,
+so that no row is more than 14.4 um from a band. No point of the rows may be
+more than 25 um from a group, which leaves sqrt(25^2 - 14.4^2) = 20.4 um each
+side of a column, so the column pitch is at most 40.8 um. The pitch is 40 um in
+the map zone and in the engine's middle and north bands, over the lanes. The
+front end (12.5 um), the queue zone with the scheduler (25 um) and the engine's
+south band, where the output register sits (20 um), get two to three times that
+density, because control fixes land there. Each grid point takes the nearest
+free stretch of row, found by query from the rows, which are cut around the
+macros and their halos. A row point that is then still more than 25 um from a
+group gets a group of its own. This gives 40 grid groups and one more beside the
+map banks, 41 in all, or 55.0 um2, which is 0.59% of the cell area against a
+limit of 0.7%.
+
 Power grid and bump map
 =======================
 

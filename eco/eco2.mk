@@ -120,3 +120,7 @@ eco2-test-fails: $(ECO2_DESIGN) $(GRADE_DESIGN)
 	@grep -m 2 'unknown count 0 outside \[1, 1\]' $(ECO2_UNPATCHED)/negative_gate.log
 	@grep 'BENCH FAIL' $(ECO2_UNPATCHED)/negative_gate.log
 	@echo "negative_gate: fails on release 2.1's RTL, as it must"
+
+# release 2.2's patched bench and the failure of its new test on release 2.1's RTL, for CI
+.PHONY: eco2-ci
+eco2-ci: eco2-bench eco2-test-fails

@@ -28,6 +28,34 @@ if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin || $elect
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_options
 
+  # paths from the input ports read up to 3.4 ps less hold at sign-off than here, so a base that
+  # sets a margin of their own repairs them again, with every other net held
+  if {$eco_input_hold_margin > $eco_hold_margin} {
+    set port_nets {}
+    foreach bterm [$block getBTerms] {
+      set net [$bterm getNet]
+      if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      dict set port_nets [$net getName] 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+          dict set port_nets [[[$inst findITerm Y] getNet] getName] 1
+        }
+      }
+    }
+    set held {}
+    foreach net [$block getNets] {
+      if {![dict exists $port_nets [$net getName]] && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held $net
+      }
+    }
+    repair_timing -hold -hold_margin $eco_input_hold_margin {*}$eco_hold_options
+    foreach net $held {
+      $net setDoNotTouch 0
+    }
+  }
+
   # hold cells on SRAM inputs can land tens of microns from the pin, and only a second
   # repair of slew and capacitance buffers the wire they leave
   if {$eco_repair_after_hold} {

@@ -22,3 +22,11 @@ spare-base: $(GRADE_DESIGN) $(RELEASE_PINS)
 # make spare-STAGE runs STAGE in the base's folder (spare-place_global, spare-views, ...)
 spare-%: $(GRADE_DESIGN) $(RELEASE_PINS) FORCE
 	@$(SPARE_MAKE) $*
+
+# the base's flow through scan stitching with its checks, the spare checks' failing inputs, its
+# shift and reset simulations and the early sign-off on its placed DEF, for CI
+spare-ci: $(GRADE_DESIGN) $(RELEASE_PINS)
+	$(SPARE_MAKE) ci-flow check-spare-fails CHECK_STAGE=scan_stitch
+	$(SPARE_MAKE) scan-shift spare-scan-fails reset-sim SIM_STAGE=scan_stitch
+	$(SPARE_MAKE) early EARLY_STAGE=scan_stitch
+	@echo "spare ci: passed"

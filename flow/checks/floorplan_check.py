@@ -431,8 +431,9 @@ def check_spares(check, settings, design, cells, rows, microns):
             if name not in fixed:
                 problems.append("%s is not fixed" % name)
         if found != wanted:
-            odd = sorted(set(found.items()) ^ set(wanted.items()))
-            problems.append("group %s holds %s" % (group, ", ".join("%s %d" % item for item in odd)))
+            odd = ["%s %d of %d" % (master, found.get(master, 0), wanted.get(master, 0))
+                   for master in sorted(set(found) | set(wanted)) if found.get(master, 0) != wanted.get(master, 0)]
+            problems.append("group %s holds %s" % (group, ", ".join(odd)))
         boxes.append((min(entry[1] for _, entry in members), min(entry[2] for _, entry in members),
                       max(entry[1] + entry[3] for _, entry in members), max(entry[2] + entry[4] for _, entry in members)))
     if not groups:

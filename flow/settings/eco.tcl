@@ -8,3 +8,7 @@ set eco_repair_after_hold 0
 
 # options added to the hold repair (release 1.0 adds none)
 set eco_hold_options {}
+
+# hold margin of a second repair on the input ports' nets alone, 0 for none (release 1.0 and
+# release 2.0 have none)
+set eco_input_hold_margin 0
