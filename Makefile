@@ -458,10 +458,10 @@ SIGNOFF_ARGS ?=
 OWN_CHECKS := floorplan clock scan_shift reset
 
 # one level: the sign-off of a configuration, then the own checks on its layout, each result on
-# a line of its own: $(call signoff_level,LABEL,CONFIG,OUT,CHECKS,MAKE,PENDING_PREFIX)
+# a line of its own: $(call signoff_level,LABEL,CONFIG,OUT,CHECKS,MAKE,PENDING_PREFIX[,THREADS])
 define signoff_level
 	mkdir -p $(4); \
-	$(SIGNOFF) run $(2) -j $(THREADS) --out $(3) $(SIGNOFF_ARGS) > $(4)/signoff.log 2>&1 || failed=1; \
+	$(SIGNOFF) run $(2) -j $(or $(7),$(THREADS)) --out $(3) $(SIGNOFF_ARGS) > $(4)/signoff.log 2>&1 || failed=1; \
 	grep -E '^(FAIL|OPEN)' $(4)/signoff.log || true; \
 	verdict=$$(grep -E '^SIGNOFF' $(4)/signoff.log | tail -n 1); \
 	echo "$(1): $${verdict:-no verdict}"; \
@@ -477,11 +477,27 @@ define signoff_level
 	done
 endef
 
-signoff: $(BUILD)/final/$(TOP).gds eco-signoff-inputs grade-signoff-inputs
-	@failed=0; \
-	$(call signoff_level,release 1.0,$(SIGNOFF_CONFIG),$(SIGNOFF_OUT),$(BUILD)/checks,$(MAKE) --no-print-directory,); \
-	$(call signoff_level,release 1.1 ($(ECO)),$(ECO_CONFIG),$(ECO_SIGNOFF_OUT),$(ECO_BUILD)/checks,$(ECO_MAKE),$(ECO)_); \
-	$(call signoff_level,release 2.0 ($(GRADE_NAME)),$(GRADE_CONFIG),$(GRADE_SIGNOFF_OUT),$(GRADE_BUILD)/checks,$(GRADE_MAKE),$(GRADE_NAME)_); \
+# The five levels run in two lanes side by side, each lane on its own share of the cores: a
+# level's sign-off takes 15 GB or more at its peak, so three at once would not fit in memory.
+# Each lane prints its lines when it ends.
+SIGNOFF_LANE_THREADS ?= 7
+LANE = $(SIGNOFF_LANE_THREADS)
+
+signoff: $(BUILD)/final/$(TOP).gds eco-signoff-inputs grade-signoff-inputs spare-signoff-inputs eco2-signoff-inputs
+	@mkdir -p $(BUILD)/checks
+	@( failed=0; \
+	  $(call signoff_level,release 1.0,$(SIGNOFF_CONFIG),$(SIGNOFF_OUT),$(BUILD)/checks,$(MAKE) --no-print-directory,,$(LANE)); \
+	  $(call signoff_level,release 2.0 ($(GRADE_NAME)),$(GRADE_CONFIG),$(GRADE_SIGNOFF_OUT),$(GRADE_BUILD)/checks,$(GRADE_MAKE),$(GRADE_NAME)_,$(LANE)); \
+	  $(call signoff_level,release 2.2 ($(ECO2)),$(ECO2_CONFIG),$(ECO2_SIGNOFF_OUT),$(ECO2_BUILD)/checks,$(ECO2_MAKE),$(ECO2)_,$(LANE)); \
+	  exit $$failed ) > $(BUILD)/checks/signoff_lane_1.log 2>&1 & first=$$!; \
+	( failed=0; \
+	  $(call signoff_level,release 1.1 ($(ECO)),$(ECO_CONFIG),$(ECO_SIGNOFF_OUT),$(ECO_BUILD)/checks,$(ECO_MAKE),$(ECO)_,$(LANE)); \
+	  $(call signoff_level,release 2.1 ($(SPARE_NAME)),$(SPARE_CONFIG),$(SPARE_SIGNOFF_OUT),$(SPARE_BUILD)/checks,$(SPARE_MAKE),$(SPARE_NAME)_,$(LANE)); \
+	  exit $$failed ) > $(BUILD)/checks/signoff_lane_2.log 2>&1 & second=$$!; \
+	failed=0; \
+	wait $$first || failed=1; \
+	wait $$second || failed=1; \
+	cat $(BUILD)/checks/signoff_lane_1.log $(BUILD)/checks/signoff_lane_2.log; \
 	exit $$failed
 
 eco-signoff: eco-signoff-inputs
@@ -493,9 +509,11 @@ eco-signoff: eco-signoff-inputs
 RELEASE_OUT ?= build/signoff/release
 ECO_RELEASE_OUT ?= build/signoff/$(ECO)_release
 GRADE_RELEASE_OUT ?= build/signoff/$(GRADE_NAME)_release
+SPARE_RELEASE_OUT ?= build/signoff/$(SPARE_NAME)_release
+ECO2_RELEASE_OUT ?= build/signoff/$(ECO2)_release
 # each level is a target of its own, so that make -j runs them side by side
-.PHONY: release-1.0 release-1.1 release-2.0
-release: release-1.0 release-1.1 release-2.0
+.PHONY: release-1.0 release-1.1 release-2.0 release-2.1 release-2.2
+release: release-1.0 release-1.1 release-2.0 release-2.1 release-2.2
 
 release-1.0: $(BUILD)/final/$(TOP).gds power-views views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --release -j $(THREADS) --out $(RELEASE_OUT)
@@ -505,6 +523,12 @@ release-1.1: eco-signoff-inputs
 
 release-2.0: grade-signoff-inputs
 	$(SIGNOFF) run $(GRADE_CONFIG) --release -j $(THREADS) --out $(GRADE_RELEASE_OUT)
+
+release-2.1: spare-signoff-inputs
+	$(SIGNOFF) run $(SPARE_CONFIG) --release -j $(THREADS) --out $(SPARE_RELEASE_OUT)
+
+release-2.2: eco2-signoff-inputs
+	$(SIGNOFF) run $(ECO2_CONFIG) --release -j $(THREADS) --out $(ECO2_RELEASE_OUT)
 
 # picture of the sign-off's own drop at each cell supply pin, drawn as the estimate's
 signoff-ir-map:

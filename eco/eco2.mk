@@ -59,7 +59,7 @@ SPARE_DONT_USE = $(shell python3 eco/spare_patch.py others --liberty $(SPARE_LIB
 # masters, and the layout stage places them on free spares and reroutes their nets.
 ECO2_PATTERNS := 131072
 $(ECO2_STAGE)/inputs.sha: eco2-base eco2-synth FORCE
-	@{ $(GRADE_INPUTS) sha256sum $(SPARE_BASE_DB) $(SPARE_BUILD)/eco/eco.v $(ECO2_BUILD)/synth/$(TOP).v \
+	@{ echo "clock period $(GRADE_PERIOD_PS) ps"; sha256sum $(SPARE_BASE_DB) $(SPARE_BUILD)/eco/eco.v $(ECO2_BUILD)/synth/$(TOP).v \
 	  eco/netlist_diff.py eco/spare_patch.py eco/spare_eco.tcl tools/tools.mk $(OPEN_STAGE) \
 	  $(call settings,repair route eco spare); } | $(STAMP) $@
 
@@ -124,3 +124,14 @@ eco2-test-fails: $(ECO2_DESIGN) $(GRADE_DESIGN)
 # release 2.2's patched bench and the failure of its new test on release 2.1's RTL, for CI
 .PHONY: eco2-ci
 eco2-ci: eco2-bench eco2-test-fails
+
+ECO2_VIEW_ARGS := VIEWS_DB=$(ECO2_DB) VIEWS_GDS=$(ECO2_GDS)
+.PHONY: eco2-views eco2-liberty-check eco2-signoff-inputs
+eco2-views: $(ECO2_GDS)
+	@$(ECO2_MAKE) views $(ECO2_VIEW_ARGS)
+
+# release 2.2's timing models against its flat block, on the sign-off's parasitics
+eco2-liberty-check: $(ECO2_GDS)
+	@$(ECO2_MAKE) liberty-check $(ECO2_VIEW_ARGS)
+
+eco2-signoff-inputs: $(ECO2_GDS) eco2-views power-views $(ECO2_SCAN_REPORT)

@@ -190,11 +190,8 @@ for {set round 0} {$round < 100} {incr round} {
   }
 }
 
-# each gate, in the plan's order, takes the free spare of its master nearest its place
-set used {}
-foreach gate $gates {
-  lassign $gate gate_name master pins
-  lassign [dict get $place $gate_name] x y
+proc nearest_free {master x y} {
+  global free
   if {![dict exists $free $master] || [llength [dict get $free $master]] == 0} {
     error "eco: no free spare $master left"
   }
@@ -209,6 +206,103 @@ foreach gate $gates {
     }
   }
   dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $best]
+  return [list $best $best_distance]
+}
+
+# A released signal is read where a copy of it is driven nearest the gate: its own net or one
+# behind buffers or inverter pairs. A copy that is still far away and has little setup slack
+# is read through a spare buffer beside its driver, so that the new wire does not load it.
+set tap_master BUFx2_ASAP7_75t_L
+set tap_reach [expr {20 * 1000}]
+set tap_slack 200
+set taps {}
+proc copies {net} {
+  set found [list $net]
+  set queue [list [list $net 0 0]]
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] current inverted depth
+    set queue [lrange $queue 1 end]
+    if {$depth >= 6} continue
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|HB)} $master]} {
+        set flip 0
+      } elseif {[regexp {^INV} $master]} {
+        set flip 1
+      } else {
+        continue
+      }
+      set next [[$inst findITerm Y] getNet]
+      if {$next eq "NULL" || [$next getSigType] ne "SIGNAL"} continue
+      set next_inverted [expr {$inverted ^ $flip}]
+      if {!$next_inverted} {
+        lappend found $next
+      }
+      lappend queue [list $next $next_inverted [expr {$depth + 1}]]
+    }
+  }
+  return $found
+}
+proc read_net {net x y} {
+  global tap_master tap_reach tap_slack taps block name used touched
+  set best $net
+  set best_distance 1e18
+  foreach copy [copies $net] {
+    set place [driver_place $copy]
+    if {$place eq ""} continue
+    set distance [expr {hypot([lindex $place 0] - $x, [lindex $place 1] - $y)}]
+    if {$distance < $best_distance} {
+      set best $copy
+      set best_distance $distance
+    }
+  }
+  if {$best_distance <= $tap_reach} {
+    return $best
+  }
+  set slack 1e9
+  foreach iterm [$best getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set value [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slack_max]
+      if {$value ne "" && $value ne "INF"} {
+        set slack $value
+      }
+    }
+  }
+  if {$slack >= $tap_slack} {
+    return $best
+  }
+  if {[dict exists $taps [$best getName]]} {
+    return [dict get $taps [$best getName]]
+  }
+  lassign [driver_place $best] driver_x driver_y
+  lassign [nearest_free $tap_master $driver_x $driver_y] buffer distance
+  $buffer setDoNotTouch 0
+  set input [$buffer findITerm A]
+  set tie [$input getNet]
+  $tie setDoNotTouch 0
+  $input disconnect
+  dict set touched [$tie getName] $tie
+  $input connect $best
+  set tapped [odb::dbNet_create $block ${name}_tap[dict size $taps]]
+  [$buffer findITerm Y] connect $tapped
+  $buffer setDoNotTouch 1
+  dict set touched [$best getName] $best
+  dict set touched [$tapped getName] $tapped
+  dict set taps [$best getName] $tapped
+  lappend used [list tap_[$best getName] [$buffer getName] $tap_master [format %.1f [expr {$driver_x / 1000.0}]] \
+    [format %.1f [expr {$driver_y / 1000.0}]] [format %.1f [expr {$distance / 1000.0}]]]
+  return $tapped
+}
+
+# each gate, in the plan's order, takes the free spare of its master nearest its place
+set used {}
+foreach gate $gates {
+  lassign $gate gate_name master pins
+  lassign [dict get $place $gate_name] x y
+  lassign [nearest_free $master $x $y] best best_distance
+  lassign [$best getLocation] spare_x spare_y
   regexp {^(spare_[0-9]+)_} [$best getName] -> group
   $best setDoNotTouch 0
   foreach connection $pins {
@@ -223,6 +317,8 @@ foreach gate $gates {
     }
     if {[lindex $reference 0] eq "const"} {
       set net [$block findNet ${group}_tie_[expr {[lindex $reference 1] ? "high" : "low"}]]
+    } elseif {[lindex $reference 0] in {pin port}} {
+      set net [read_net [reference_net $reference] $spare_x $spare_y]
     } else {
       set net [reference_net $reference]
     }
@@ -230,7 +326,6 @@ foreach gate $gates {
     dict set touched [$net getName] $net
   }
   $best setDoNotTouch 1
-  lassign [$best getLocation] spare_x spare_y
   lappend used [list $gate_name [$best getName] $master [format %.1f [expr {$x / 1000.0}]] \
     [format %.1f [expr {$y / 1000.0}]] [format %.1f [expr {$best_distance / 1000.0}]]]
 }

@@ -30,3 +30,7 @@ spare-ci: $(GRADE_DESIGN) $(RELEASE_PINS)
 	$(SPARE_MAKE) scan-shift spare-scan-fails reset-sim SIM_STAGE=scan_stitch
 	$(SPARE_MAKE) early EARLY_STAGE=scan_stitch
 	@echo "spare ci: passed"
+
+# the frozen table compares the base with release 1.0's final DEF
+spare-signoff-inputs: $(GRADE_DESIGN) $(RELEASE_PINS) build/$(TOP)/final/$(TOP).gds power-views
+	@$(SPARE_MAKE) gds views
