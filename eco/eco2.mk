@@ -54,13 +54,15 @@ SPARE_MASTERS = $(shell echo 'source flow/kit.tcl; load_settings spare; foreach 
 SPARE_LIBS = $(shell echo 'source flow/kit.tcl; puts [lsearch -all -inline [kit_libs SS] *_LVT_*]' | tclsh)
 SPARE_DONT_USE = $(shell python3 eco/spare_patch.py others --liberty $(SPARE_LIBS) --allowed $(SPARE_MASTERS))
 
-# The change is found against the base's netlist with enough random patterns to reach a gate
-# write with bit 23 set (about one pattern in 16,000), its gates are mapped onto the spare
-# masters, and the layout stage places them on free spares and reroutes their nets.
-ECO2_PATTERNS := 131072
+# The change is found against the base's netlist with enough random patterns to reach a
+# refused gate write with each value of the count's low bits: at 131,072 patterns only the
+# count's lowest bit was seen to change, and the sign-off's equivalence failed on the other five.
+# Its gates are mapped onto the spare masters, and the layout stage places them on free spares
+# and reroutes their nets.
+ECO2_PATTERNS := 524288
 $(ECO2_STAGE)/inputs.sha: eco2-base eco2-synth FORCE
 	@{ echo "clock period $(GRADE_PERIOD_PS) ps"; sha256sum $(SPARE_BASE_DB) $(SPARE_BUILD)/eco/eco.v $(ECO2_BUILD)/synth/$(TOP).v \
-	  eco/netlist_diff.py eco/spare_patch.py eco/spare_eco.tcl tools/tools.mk $(OPEN_STAGE) \
+	  eco/netlist_diff.py eco/spare_patch.py eco/spare_eco.tcl eco/patch.sdc tools/tools.mk $(OPEN_STAGE) \
 	  $(call settings,repair route eco spare); } | $(STAMP) $@
 
 $(ECO2_DB): $(ECO2_STAGE)/inputs.sha
@@ -69,7 +71,7 @@ $(ECO2_DB): $(ECO2_STAGE)/inputs.sha
 	  --patterns $(ECO2_PATTERNS) --prefix $(ECO2)_ -o $(ECO2_STAGE)/plan.tcl --summary $(ECO2_STAGE)/plan.json
 	python3 eco/spare_patch.py module $(ECO2_STAGE)/plan.tcl --liberty $(SS_LIBS) \
 	  -o $(ECO2_STAGE)/patch.v --map $(ECO2_STAGE)/patch_ports.json
-	$(call SPARE_MAP,eco_patch,$(SPARE_LIBS),$(SPARE_DONT_USE),$(ECO2_STAGE)/patch_mapped.v,$(ECO2_STAGE)/patch.v) \
+	$(call SPARE_MAP,eco_patch,$(SPARE_LIBS),$(SPARE_DONT_USE),$(ECO2_STAGE)/patch_mapped.v,$(ECO2_STAGE)/patch.v,eco/patch.sdc) \
 	  > $(ECO2_STAGE)/patch_map.log 2>&1 || { tail -n 20 $(ECO2_STAGE)/patch_map.log; exit 1; }
 	python3 eco/spare_patch.py plan $(ECO2_STAGE)/patch_mapped.v --map $(ECO2_STAGE)/patch_ports.json \
 	  --allowed $(SPARE_MASTERS) -o $(ECO2_STAGE)/spare_plan.tcl
@@ -135,3 +137,23 @@ eco2-liberty-check: $(ECO2_GDS)
 	@$(ECO2_MAKE) liberty-check $(ECO2_VIEW_ARGS)
 
 eco2-signoff-inputs: $(ECO2_GDS) eco2-views power-views $(ECO2_SCAN_REPORT)
+
+# proof of the ECO's final netlist against the patched RTL, scan held off, in two steps, as for
+# release 1.1: the patched synthesis against the patched RTL, then the final netlist against
+# that synthesis with registers paired by name
+ECO2_EQ := $(ECO2_BUILD)/equivalence
+ECO2_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO2_DESIGN))
+.PHONY: eco2-equivalence
+eco2-equivalence: $(ECO2_GDS)
+	@rm -rf $(ECO2_EQ) && mkdir -p $(ECO2_EQ)/synth/in $(ECO2_EQ)/layout/in
+	$(EQUIV_REF) $(addprefix --lib ,$(SS_LIBS)) -o $(ECO2_EQ)/synth/in/ref.v --findings $(ECO2_EQ)/synth/in/ref.found \
+	  $(ECO2_RTL_FILES) > $(ECO2_EQ)/ref.log 2>&1
+	TOP=$(TOP) INPUT_NETLIST=$(ECO2_BUILD)/synth/$(TOP).v NETLIST=$(ECO2_EQ)/synth/in/netlist.v \
+	  $(PNR) eco/synth_proof_netlist.tcl > $(ECO2_EQ)/synth_netlist.log 2>&1
+	INPUT_DB=$(ECO2_DB) NETLIST=$(ECO2_EQ)/layout/in/netlist.v $(PNR) flow/proof_netlist.tcl > $(ECO2_EQ)/netlist.log 2>&1
+	cp -r $(ECO2_BUILD)/synth/stages $(ECO2_EQ)/synth/in/stages
+	cp $(ECO2_EQ)/synth/in/netlist.v $(ECO2_EQ)/layout/in/golden.v
+	$(ECO_EQ_JOB) $(EQUIV_JOB) > $(ECO2_EQ)/synth/job.yaml
+	$(ECO_EQ_JOB) $(EQUIV_NETLIST_JOB) > $(ECO2_EQ)/layout/job.yaml
+	cd $(ECO2_EQ)/synth && cd "$$(pwd -P)" && $(EQUIV) job.yaml
+	cd $(ECO2_EQ)/layout && cd "$$(pwd -P)" && $(EQUIV) job.yaml
