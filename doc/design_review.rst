@@ -283,6 +283,75 @@ This case was not found by a review but by a sign-off run.
      - sign-off 10 (run record "Sign-off 10"), a ``make signoff`` from an empty
        build folder, in which the grade's frozen check runs with the other checks
 
+Review of the spare-cell base and the metal-only ECO
+====================================================
+
+The plan for releases 2.1 and 2.2 (the architecture's section "Spare cells and a
+metal-only ECO") was reviewed before its work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 23
+     - Spare flip-flops placed before scan stitching are scan flops, so the
+       stitch puts them in the chains while their scan enable stays tied low.
+       In shift they load their tied data input, and every chain that crosses
+       a spare loses the bits above it.
+     - serious
+     - The spare stage connects each spare flop's scan enable to ``scan_en``
+       and its clock to ``clk``'s tree, and leaves its scan input to the
+       stitching (``flow/spare.tcl``).
+     - ``make spare-ci`` runs the scan shift simulation through all 16 chains
+       of release 2.1's stitched netlist, with the 41 spare flops in them, and
+       ``spare-scan-fails``, which ties ``spare_07_sdfh_0``'s scan enable low
+       and must see chain 2 fail (it does: "15 passed, 1 failed"). The routed
+       netlist's run belongs to the whole sign-off, which has not run.
+   * - 24
+     - The refusal written as address decode and bit 23 counts without
+       acceptance (a stalled write counts each cycle, an idle head counts to
+       63), ORing it into the increment net after saturation wraps 63 to 0, and
+       gating the enable net that holds ``~rst_n`` keeps reset from clearing
+       the gate.
+     - serious
+     - The RTL follows the plan: ``refused`` is the accepted write of address
+       11 with bit 23 set, the gate's clock-gate enable is ``(write &
+       ~head[23]) | ~rst_n`` and the increment is ``(is_unknown | refused) &
+       ~&unknown_count`` (``eco/negative_gate.patch``).
+     - the bench test ``negative_gate`` at seeds 1 and 2: a refused write held
+       by a stall, an idle stream after two refused writes, refused writes at a
+       count of 63 beside unknown packets, writes of +, - and + back to back, a
+       reset with the head slot's bit 23 set and a refused write in the first
+       cycle after reset; it fails on release 2.1's RTL (``make
+       eco2-test-fails``). Its run on the ECO's final netlist belongs to the
+       whole sign-off, which has not run.
+   * - 25
+     - Release 2.0's recovery step took paths down to 25 ps, a spare gate 25
+       um from its load costs 60 to 90 ps at SS, and the recovery would also
+       shrink the spare gates.
+     - serious
+     - The recovery skips every cell that is kept from repair, the spare gates
+       among them, and keeps 100 ps on the fan-in of the front end, the
+       scheduler and the output (``spare/settings/repair.tcl``). The ECO is
+       timed on the global routes, and a miss stays listed.
+     - run record "Release 2.1: spare-cell base", section Control units'
+       slack; run record "Release 2.2: metal-only ECO", which gives the ECO's
+       slack at global route and after extraction
+   * - 26
+     - CI ends near 20 minutes, and release 2.2's patched bench adds a compile
+       beside the others.
+     - minor
+     - Release 2.1 shares release 2.0's bench. Release 2.2's test reuses the
+       bench's tasks and adds no class or covergroup; its bench build took 0.92
+       s against 1.03 s before the test (the simulator's build with four
+       threads).
+     - CI time and split in the README
+
 Coverage of the findings
 ========================
 

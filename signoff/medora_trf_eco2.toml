@@ -104,11 +104,11 @@ layers = ["M8", "V8", "M9"]
 reason = "base_layers and clock_tree hold release 2.1's cells, fill and tree, so that the masks below the metal are reused; ports, pins, pin_order and outline hold its slot in the chip; M8, V8 and M9 carry the chip's supply straps, which the fix must not touch"
 
 # Bounds written from the patch before the run (build/medora_trf_eco2/eco2/spare_plan.tcl):
-# 21 spare gates, 17 released nets that they read and 2 sinks. A metal-only fix adds, removes,
-# moves and resizes nothing. The nets that it touches are at most the 21 new nets, the 17 read,
-# the 2 that the sinks leave, one tie net for each gate, and for each net read at most one spare
-# buffer with its own net and tie net: 21 + 17 + 2 + 21 + 2 x 17 = 95. The router may move as
-# many neighbours aside, so at most 190 nets are rerouted.
+# 48 spare gates, 20 released nets that they read and 7 sinks. A metal-only fix adds, removes,
+# moves and resizes nothing. The nets that it touches are at most the 48 new nets, the 20 read,
+# the 7 that the sinks leave, one tie net for each gate, and for each net read at most one spare
+# buffer with its own net and tie net: 48 + 20 + 7 + 48 + 2 x 20 = 163. The router may move as
+# many neighbours aside, so at most 326 nets are rerouted.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -127,4 +127,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 190
+max = 326

@@ -34,3 +34,20 @@ spare-ci: $(GRADE_DESIGN) $(RELEASE_PINS)
 # the frozen table compares the base with release 1.0's final DEF
 spare-signoff-inputs: $(GRADE_DESIGN) $(RELEASE_PINS) build/$(TOP)/final/$(TOP).gds power-views
 	@$(SPARE_MAKE) gds views
+
+# setup slack at SS of the control units' endpoints on the base's routed database, and of the
+# configuration registers' clock-gate enables and the unknown count
+.PHONY: spare-control-slack
+spare-control-slack: spare-base
+	@mkdir -p $(SPARE_BUILD)/checks
+	@STAGE_DIR=$(SPARE_BUILD)/checks INPUT_DB=$(SPARE_BUILD)/eco/eco.odb FLOW_SDC=$(FLOW_SDC) \
+	  CLK_PERIOD_PS=$(GRADE_PERIOD_PS) GRADE_SETTINGS="speed/settings spare/settings" \
+	  $(PNR) spare/control_slack.tcl > $(SPARE_BUILD)/checks/control_slack.log 2>&1 \
+	  || { tail -n 20 $(SPARE_BUILD)/checks/control_slack.log; exit 1; }
+	@grep -E '^(control|enable|count) ' $(SPARE_BUILD)/checks/control_slack.log
+
+# the spare-cell map of the integration notes, from release 2.2's final DEF, which shows the
+# groups of release 2.1 and the cells that ECO 2 took
+.PHONY: integration-spares
+integration-spares: integration-run-named
+	python3 spare/spare_map.py $(ECO2_STAGE)/$(TOP).def --run "$(NOTES_RUN)" -o doc/integration_spares.rst
