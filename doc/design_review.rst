@@ -347,9 +347,11 @@ metal-only ECO") was reviewed before its work began.
        beside the others.
      - minor
      - Release 2.1 shares release 2.0's bench. Release 2.2's test reuses the
-       bench's tasks and adds no class or covergroup; its bench build took 0.92
-       s against 1.03 s before the test (the simulator's build with four
-       threads).
+       bench's tasks and runs in a process of its own. Called from the main
+       process, it grew that process's C++ file from about 180,000 to 238,009
+       lines, and CI's release 2.2 part ended by 2,142 s (``0e4dac0``). In its
+       own process the largest file is 181,408 lines, and the sign-off's compile
+       took 958 s on three jobs beside other runs.
      - CI time and split in the README
 
 Coverage of the findings

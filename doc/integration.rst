@@ -370,6 +370,47 @@ VSS against 2.4%, with the hot spot at the west end beside the clock root, as in
 1.0. Sign-off 10 gives SIGNOFF PASS for release 2.0, with hold at +10.6 ps at FF and
 setup at +35.0 ps at SS in both modes.
 
+Spare cells and metal fixes
+===========================
+
+Release 2.1 drops into the slot of release 1.0 as release 2.0 does: the same die,
+core, pins and M8 to M9 straps, and a LEF abstract byte-identical with
+``views/medora_trf.lef``. Its timing models are committed in ``views/release_2.1/``.
+Its base layers carry 41 spare groups, so that a fix found after the masks are made
+can be done in the metal layers alone (Medora-TRF block specification, section Spare
+cells). A group sits in one row, fixed, and its cells are named
+``spare_NN_KIND_I``. A spare gate is free while its output drives no net, and its
+inputs are tied to the group's tie-low cell until a fix takes them.
+
+.. include:: integration_spares.rst
+
+A later metal fix on release 2.1 is made as release 2.2's was (``eco/eco2.mk``):
+
+#. Write the change as a patch to the sources, with a bench test that fails without
+   it, and synthesize the patched copy.
+#. Find the changed register inputs and the new logic behind them against release
+   2.1's routed netlist (``eco/netlist_diff.py``) with enough random patterns to
+   reach the change's condition, and map that logic onto the spare masters for depth
+   (``eco/spare_patch.py`` and the synthesis command in ``tools/``).
+#. On release 2.1's routed database, connect the nearest free spares, read each
+   released signal from its nearest copy, remove the wiring of the touched nets and
+   route them again with the fill in place (``eco/spare_eco.tcl``). The stage stops
+   if any cell of the base is added, removed, moved or resized.
+#. Sign off with a ``[frozen]`` table against release 2.1's final DEF that keeps
+   ``base_layers``, ``clock_tree``, ``ports``, ``pins``, ``pin_order`` and
+   ``outline``, and ``layers`` M8, V8 and M9, with goals of 0 cells added, removed,
+   moved and resized and a bound on the nets rerouted written from the patch. The
+   sign-off's ``equiv`` with the patch's synthesis and ``make eco2-equivalence``
+   prove the final netlist.
+
+Release 2.2's fix (the refused gate write) needs the unknown count's whole next state
+in spare gates, and misses setup by 376.9 ps on the count (run record "Release 2.2:
+metal-only ECO, tries"). It is not signed off, and the table above shows the spares
+that its last try took. On release 2.1 every endpoint of the scheduler, all but one
+of the output's and all but 53 of the front end's keep 100 ps of setup slack or more
+at SS for such a fix (run record "Release 2.1: spare-cell base", section Control
+units' slack).
+
 Open items
 ==========
 
@@ -380,3 +421,7 @@ drop 1.52% on VDD and 1.29% on VSS at 41.65 mW. The sign-off's IR drop has been 
 only at the worst bump phase of each rail that the estimate found with the power virus.
 The timing models do not hold the shift mode, and no chip router has read the abstract
 yet.
+
+Release 2.1 has passed the sign-off's ``slack``, ``equiv`` and ``rtl`` checks on its
+first layout and ``slack`` on the adopted one, but its whole sign-off has not run.
+Release 2.2 misses setup and is not signed off.

@@ -3,10 +3,12 @@ Medora-TRF release notes
 ========================
 
 Medora-TRF refits the tracks of one TPC sector as one flat ASAP7 block with 12 SRAM
-macros. It is released in three parts. Release 1.0 is the block at 962 MHz, release
+macros. It is released in five parts. Release 1.0 is the block at 962 MHz, release
 1.1 adds one functional ECO to release 1.0's routed layout, and release 2.0 is a
-1002 MHz speed grade of release 1.1 in release 1.0's die, core and pins. ``make
-signoff`` builds the three from one checkout and signs each off in turn.
+1002 MHz speed grade of release 1.1 in release 1.0's die, core and pins. Release 2.1
+is the speed grade's production base, with spare cells in its base layers, and
+release 2.2 is a metal-only ECO on release 2.1. ``make signoff`` builds the five from
+one checkout and signs them off in two lanes side by side.
 
 .. list-table::
    :header-rows: 1
@@ -31,6 +33,16 @@ signoff`` builds the three from one checkout and signs each off in turn.
      - its own (``speed/``), in release 1.0's die, core and pins
      - layout of ``f5b78c8``
      - sign-off 9 (``478ac7d``) and the frozen check run alone after it
+   * - 2.1
+     - 1002 MHz (998 ps)
+     - its own with 41 spare groups (``spare/``), in release 1.0's die, core and pins
+     - layout of ``0e4dac0``
+     - release 2.1's trials and their sign-off checks; the whole sign-off has not run
+   * - 2.2
+     - 1002 MHz (998 ps)
+     - release 2.1's layout with a metal-only ECO (``eco/eco2.mk``)
+     - not released
+     - release 2.2's ECO tries; setup missed, open in ``signoff/pending``
 
 The measured figures of the three releases are given side by side, each with its
 run, in the table Targets and results of the `README <../README.md>`_. Runs are named
@@ -298,3 +310,111 @@ Weak points
   is the project's script (run speed grade trial 2).
 * Skew at SS is 52.5 ps, against 42.3 ps in release 1.0, under the limit of 80 ps
   (sign-off 10, own clock check).
+
+Release 2.1
+===========
+
+Release 2.1 is release 2.0's function, sources, period and slot with 41 spare-cell
+groups in its base layers, so that a fix found after the masks are made can be done
+in metal alone. Its layout is built by the grade's flow in ``build/medora_trf_spare``
+with the spare stage ahead of global placement (``make spare-base``). Release 2.0's
+build is not touched, and releases 1.0 and 2.0 rebuild with the flow changes below.
+
+.. image:: ../runs/img/spare_placed.png
+   :width: 100%
+
+Changes
+-------
+
+* The spare stage (``flow/spare.tcl``, settings ``flow/settings/spare.tcl``) places
+  the groups, fixed, on a grid found from the rows: three bands and a column pitch of
+  40 um, 25 um in the queue zone, 20 um on the engine's south edge and 12.5 um in the
+  front end, with one more group for a row point that the grid leaves out of reach.
+  Each group holds two NAND2, one NOR2, two inverters, an AOI22, an OAI22, an XOR2, a
+  BUFx2, a scan flop and its own tie cells, 1.34 um2 in all (Medora-TRF block
+  specification, section Spare cells). The flop is on ``clk``'s tree and in a scan
+  chain with its scan enable on ``scan_en``.
+* Spare gates and ties are kept from every repair. The recovery step skips every cell
+  so kept and keeps 100 ps of setup slack on the fan-in of the front end, the scheduler
+  and the output (``spare/settings/repair.tcl``).
+* The ECO stage repairs hold again on the input ports' nets alone, to 15 ps
+  (``spare/settings/eco.tcl``), since those paths read up to 3.4 ps less at sign-off.
+* The floorplan check holds the groups: each complete, fixed and of its masters, at
+  most 0.7% of the cell area, and no row point more than 25 um from a group. CI runs
+  it with a failing input, and the scan shift simulation with a spare's scan enable
+  tied low, which must fail.
+
+Targets
+-------
+
+Release 2.1 keeps release 2.0's targets and frozen table. Its own aims are setup met
+at SS with the grade's 10 ps margin before routing, hold at FF of +9.6 ps or more in
+both modes, routed utilization of at most 55.6% by the floorplan check, SLVT at most
+35%, and the four own checks passing with every spare flop shifting.
+
+Results
+-------
+
+From the run record "Release 2.1: spare-cell base" (trial 4, commit ``0e4dac0``): setup
++35.2 ps and hold +10.2 ps in both modes at sign-off (``--only slack``), +18.1 ps at
+global route, SLVT 9.7%, utilization 55.65%, 41 groups of 55.0 um2 (0.59% of the
+cells), the farthest row point 22.9 um from a group, and timing models within 1.98 ps
+of the flat block. The whole sign-off has not run.
+
+Weak points
+-----------
+
+* Utilization is 55.65%, 0.05 points over the aim. The recovery's 2,000-cell chunks
+  gave back less area on this placement; 250-cell chunks reached 55.60% but left a
+  track-store input at +6.3 ps of hold (run record, trials 1 and 2).
+* Each group holds one NOR2. Release 2.2's patch needed 15 and took some 45 to 56 um
+  from their places.
+* 53 unpacker endpoints (product registers, reservation counts, ``push_first``) have
+  less than 100 ps at SS, since they had less before the recovery.
+* The whole sign-off, the own checks on the routed layout and the release bars have
+  not run.
+
+Release 2.2
+===========
+
+Release 2.2 refuses a configuration write of the gate (address 11) with data bit 23
+set: the packet is accepted and dropped, the gate keeps its value, and the unknown
+count adds one, saturating at 63 (Medora-TRF block specification, sections
+Configuration registers and Errors). It is a metal-only ECO on release 2.1's routed
+database, and it is not signed off: its setup misses by 376.9 ps.
+
+.. image:: ../runs/img/eco2_spares.png
+   :width: 100%
+
+Changes
+-------
+
+* ``eco/negative_gate.patch`` holds the RTL, model, bench test ``negative_gate`` and
+  design description change. The logic is the plan's: ``refused`` is the accepted
+  write of address 11 with bit 23 set, the gate's clock-gate enable is ``(write &
+  ~head[23]) | ~rst_n``, and the count's increment is ``(is_unknown | refused) &
+  ~&unknown_count``. The test fails on release 2.1's RTL (``make eco2-test-fails``).
+* The ECO stage (``eco/spare_eco.tcl``) finds the change from the patch's synthesis,
+  maps it onto the spare masters for depth, places each gate on the nearest free
+  spare, reads each released signal from its nearest copy, reroutes only the touched
+  nets with the fill in place, and fails if any cell of the base changed.
+
+Targets
+-------
+
+The frozen table holds release 2.1's base layers, clock tree, ports, pins, pin order
+and outline, and M8, V8 and M9. Cells added, removed, moved and resized must all be 0,
+and at most 326 nets may be rerouted, a bound derived from the patch before the run.
+
+Weak points
+-----------
+
+* Setup misses by 376.9 ps at SS on the unknown count (run record "Release 2.2:
+  metal-only ECO, tries"). The patch's synthesis rebuilds the count's whole next
+  state, which takes 48 spare gates in chains of 10 to 12 across about 120 um.
+* The first plan (131,072 random patterns) missed five of the seven changed register
+  inputs, and only the sign-off's equivalence showed it. The stage now uses 524,288
+  patterns, and the proof stays the judge.
+* The whole sign-off, the release bars and the equivalence checker's proof of the
+  final netlist have not run on the final layout.
+

@@ -17,7 +17,7 @@ ECO2_SIGNOFF_OUT ?= build/signoff/$(ECO2)
 ECO2_PATCHES := $(GRADE_PATCHES) $(ECO2_PATCH)
 
 ECO2_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO2_BUILD) DESIGN_JSON=$(ECO2_DESIGN) \
-	CLK_PERIOD_PS=$(GRADE_PERIOD_PS) GRADE_SETTINGS="speed/settings spare/settings" \
+	CLK_PERIOD_PS=$(GRADE_PERIOD_PS) GRADE_SETTINGS="speed/settings spare/settings" SPARES=1 \
 	SIGNOFF_CONFIG=$(ECO2_CONFIG) SIGNOFF_OUT=$(ECO2_SIGNOFF_OUT) FINAL_STAGE=$(ECO2) \
 	VIEWS_PARASITICS=signoff IR_DIR=$(ECO2_BUILD)/ir BENCH_ARGS=+period_ns=$(GRADE_PERIOD_NS)
 
@@ -157,3 +157,7 @@ eco2-equivalence: $(ECO2_GDS)
 	$(ECO_EQ_JOB) $(EQUIV_NETLIST_JOB) > $(ECO2_EQ)/layout/job.yaml
 	cd $(ECO2_EQ)/synth && cd "$$(pwd -P)" && $(EQUIV) job.yaml
 	cd $(ECO2_EQ)/layout && cd "$$(pwd -P)" && $(EQUIV) job.yaml
+
+# the own checks on the ECO's layout, as the sign-off runs them (make eco2-own-floorplan, ...)
+eco2-own-%: $(ECO2_GDS) $(ECO2_SCAN_REPORT) FORCE
+	@$(ECO2_MAKE) own-$*

@@ -283,11 +283,31 @@ diff -ruN '--exclude=scratch' a/tb/medora_trf_tb.sv b/tb/medora_trf_tb.sv
    // nodes that a track's lookups use
    function automatic void corners(track_source t, ref int list[$]);
      int ur, uy, uz;
-@@ -1714,6 +1873,7 @@
+@@ -1700,6 +1859,16 @@
+     for (int round = 0; round < 16; round++) map_write_round(4 * (round / 2), round % 2);
+   endtask
+ 
++  // The simulator builds the main process below as one function, whose compile sets the
++  // bench's build time, so the refused-gate test runs in a process of its own.
++  event negative_gate_start;
++  event negative_gate_done;
++  initial forever begin
++    @(negative_gate_start);
++    test_negative_gate();
++    -> negative_gate_done;
++  end
++
+   task automatic run_test(string name);
+     case (name)
+       "basic": test_basic();
+@@ -1714,6 +1883,10 @@
        "virus": test_virus();
        "order": test_order();
        "noise_clamp": test_noise_clamp();
-+      "negative_gate": test_negative_gate();
++      "negative_gate": begin
++        -> negative_gate_start;
++        @(negative_gate_done);
++      end
        default: fail($sformatf("unknown test %s", name));
      endcase
    endtask

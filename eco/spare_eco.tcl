@@ -342,6 +342,12 @@ foreach entry $used {
 }
 close $spares
 puts "eco: [llength $used] spare gates used, [dict size $touched] nets touched"
+set nets [open $out/nets.txt w]
+puts $nets "# nets whose wiring the ECO removes and routes again"
+foreach net_name [lsort -dictionary [dict keys $touched]] {
+  puts $nets $net_name
+}
+close $nets
 
 # the touched nets lose their wires and are routed again around the others, fill in place
 dict for {net_name net} $touched {

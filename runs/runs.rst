@@ -280,3 +280,26 @@ built.
      - 0
      - 16,413 (sign-off's cell and macro area; 1.0: 16,484, 1.1: 16,493)
      - signoff_10.rst
+   * - release 2.1 trials 1 to 4 (spare-cell base)
+     - ``c886d11``, then ``0e4dac0``
+     - whole flow with 41 spare groups; recovery floor and chunk size, ECO hold margin,
+       a second hold repair on the input ports; sign-off ``slack``, ``equiv`` and ``rtl``
+       on the first layout, ``slack`` on trial 4; the four own checks
+     - +35.2 (``rst_n``)
+     - 0
+     - +10.2 (first layout +8.7)
+     - none left by the router
+     - 16 router markers at the macro edges, as release 2.0
+     - 16,618 (utilization 55.65%)
+     - spare_base.rst
+   * - release 2.2 ECO tries 1 to 4 (metal-only ECO)
+     - ``4752ddf`` to ``e26c772``
+     - ECO on spare cells of release 2.1's routed database; sign-off ``frozen`` and
+       ``equiv`` on the last try
+     - -376.9 at the router's extraction (unknown count)
+     - not read
+     - +12.1 at the router's extraction
+     - none left by the router
+     - 16 router markers, as the base
+     - 16,618 (no cell added)
+     - eco2.rst

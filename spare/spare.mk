@@ -50,4 +50,5 @@ spare-control-slack: spare-base
 # groups of release 2.1 and the cells that ECO 2 took
 .PHONY: integration-spares
 integration-spares: integration-run-named
-	python3 spare/spare_map.py $(ECO2_STAGE)/$(TOP).def --run "$(NOTES_RUN)" -o doc/integration_spares.rst
+	python3 spare/spare_map.py $(ECO2_STAGE)/$(TOP).def --run "$(NOTES_RUN)" \
+	  --eco-spares $(ECO2_STAGE)/spares.txt --eco-nets $(ECO2_STAGE)/nets.txt -o doc/integration_spares.rst

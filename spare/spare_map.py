@@ -13,6 +13,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("def_file")
     parser.add_argument("--run", required=True, help="the run that built the layout")
+    parser.add_argument("--eco-spares", help="the spares that an ECO took (its spares.txt)")
+    parser.add_argument("--eco-nets", help="the nets that the ECO routed again (its nets.txt)")
     parser.add_argument("-o", "--output", required=True)
     arguments = parser.parse_args()
 
@@ -56,6 +58,17 @@ def main():
         used = sorted(name for name in entry["cells"] if name in taken)
         lines += ["   * - %s" % group, "     - %.3f" % min(entry["x"]), "     - %.3f" % min(entry["y"]),
                   "     - %s" % (", ".join("``%s``" % name for name in used) if used else "none")]
+    if arguments.eco_spares:
+        rows = [line.split() for line in open(arguments.eco_spares) if line.strip() and not line.startswith("#")]
+        lines += ["", "Spare cells that the ECO took, with the gate of its plan that each stands for (``tap_NET``",
+                  "is a buffer that reads a released net) and its distance from the gate's place:", "",
+                  ".. list-table::", "   :header-rows: 1", "",
+                  "   * - spare cell", "     - master", "     - plan gate", "     - distance (um)"]
+        for gate, cell, master, _, _, distance in rows:
+            lines += ["   * - ``%s``" % cell, "     - %s" % master, "     - ``%s``" % gate, "     - %s" % distance]
+    if arguments.eco_nets:
+        names = [line.strip() for line in open(arguments.eco_nets) if line.strip() and not line.startswith("#")]
+        lines += ["", "Nets that the ECO routed again (%d): %s." % (len(names), ", ".join("``%s``" % name for name in names))]
     with open(arguments.output, "w") as out:
         out.write("\n".join(lines) + "\n")
     print("spare map: %d groups, %d cells taken" % (len(groups), len(taken)))

@@ -10,60 +10,74 @@ macros, a 4:1 strip that lies under one bump row.
 
 ![routed layout of release 1.0, sign-off 6](runs/img/routed.png)
 
-The block is released in three parts. Release 1.0 is commit `f74d725`. Release 1.1
+The block is released in five parts. Release 1.0 is commit `f74d725`. Release 1.1
 (commit `0b0a99f`) is release 1.0's routed layout with one functional ECO (`eco/`), in
 which a negative value written to a variance or noise register stores zero. Release 2.0
 (commit `6a2e64c`) is the 1002 MHz speed grade of release 1.1, with the same
 function at 998 ps in release 1.0's die, core and pins and a layout of its own
-(`speed/`). What each release changed, its own targets and its weak points are given in
-the [release notes](doc/release_notes.rst).
+(`speed/`). Release 2.1 (layout of commit `0e4dac0`, not yet signed off) is release
+2.0 with 41 spare-cell groups in its base layers (`spare/`). Release 2.2 (`eco/eco2.mk`)
+is a metal-only ECO on release 2.1 that refuses a negative gate write; it misses setup
+and is not signed off. What each release changed, its own targets and its weak points
+are given in the [release notes](doc/release_notes.rst).
 
 ## Targets and results
 
-Release 2.0's figures are from sign-off 10 (`runs/signoff_10.rst`), release 1.1's from
-sign-off 7 (`runs/eco1.rst`) and release 1.0's from sign-off 6 (`runs/signoff_6.rst`),
-both of which sign-offs 8 and 10 reproduce, unless a row names another run.
+Release 2.1's figures are from its run record (`runs/spare_base.rst`, trial 4 of
+`0e4dac0`, with the sign-off's `slack` check alone and the project's own checks),
+release 2.0's from sign-off 10 (`runs/signoff_10.rst`) and release 1.1's from sign-off 7
+(`runs/eco1.rst`), which sign-offs 8 and 10 reproduce, unless a row names another run.
+Release 1.0's figures are in the release notes. Release 2.2 misses setup by 376.9 ps
+(`runs/eco2.rst`) and has no column.
 
-| target | specification | release 2.0 (sign-off 10, `6a2e64c`) | release 1.1 (sign-off 7, `0b0a99f`) | release 1.0 (sign-off 6, `f74d725`) |
+| target | specification | release 2.1 (trial 4, not signed off) | release 2.0 (sign-off 10, `6a2e64c`) | release 1.1 (sign-off 7, `0b0a99f`) |
 |---|---|---|---|---|
-| clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 962 MHz (1039 ps); release 2.0 1002 MHz (998 ps) | +35.0 ps worst setup slack (the `rst_n` bound); +38.9 ps on the worst clocked path, lane 0's `b` to `product_sum` (`runs/speed_hold.rst`) | +30.0 ps (interpolator, `stage1_fraction_z` to `z_point`) | +32.3 ps, same path |
-| hold at FF, 8 ps uncertainty | met | +10.6 ps in both modes | +9.6 ps | +9.6 ps |
-| port budgets, slew, capacitance, fanout | within limits | all pass in both modes | all pass | all pass |
-| size | about 50,000 cells, LANES 4 to 8 | 58,856 cells in synthesis, 58,766 in the final netlist (size check's ceiling 150,000) | 57,982 in the patch's synthesis; 119 added and 2 removed in the layout | 58,480 at LANES = 4 (58,394 in the final netlist) |
-| outline, fixed at RTL freeze | 4:1 at 53%, die 30,797.0 to 30,798.5 um2 | release 1.0's die, core, pins and M8 to M9 supply (frozen check: 0 changes); 55.38% routed | unchanged (die 30,797.6 um2); 55.7% routed | core 345.6 x 86.4 um, die 347.76 x 88.56 um; 55.6% routed |
-| SLVT share | at most 35% of cells | 11.8% (own check) | 10.3% | 10.3% |
-| clock skew and insertion delay (own check) | skew at most 80 ps | 52.5 ps skew, 361.6 ps mean insertion at SS; 43.5 ps and 270.5 ps at TT | 43.3 ps, 362.9 ps at SS; 34.7 ps and 271.3 ps at TT | 42.3 ps, 362.2 ps at SS; 33.9 ps and 270.7 ps at TT |
-| throughput | one cluster every 8 cycles (four lanes) | 8.000 cycles per cluster (125 M clusters/s) | 8.000 (120 M clusters/s) | 8.000, no issue slot lost (`make issue-slots`) |
-| refit loop | at most 40 cycles | 31 cycles (RTL assertion on every update) | 31 cycles | 31 cycles |
-| power virus | every lane, bank cycle and track-store write busy | lanes 0.9062, banks 1.0000, 2.0 track-store writes per update | the same | the same |
-| power at the virus's window, TT | recorded | 42.87 mW, of which 23.25 mW SRAMs | 41.65 mW, of which 22.4 mW SRAMs | 41.55 mW |
-| static IR drop, worst bump phase, virus power | 2.4% (3% at 1.25 times) | 1.52% VDD, 1.30% VSS; hot spot at the west end, by the clock root | 1.52% VDD, 1.29% VSS | 1.51% VDD, 1.28% VSS |
-| signals on M1 to M7, power on M8 and M9 | as stated | M2 to M7 signals; M8 and M9 as release 1.0's (abstract byte-identical) | M2 to M7 signals, M8 and M9 supply | the same |
-| DRC, LVS, routing | clean | 0 violations beyond a stock block's, LVS and routing pass | the same | the same |
-| scan shift and reset (own checks) | every chain shifts; no control output unknown after reset | 16 of 16 chains; no unknown output, RTL and routed netlist | the same | the same |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.8% and 99.3%; 100% and 100% | the same | the same |
-| equivalence | final netlist equal to the RTL | sign-off's equiv and rtl pass; the equivalence checker on the stitched netlist in CI | sign-off's equiv and rtl pass; the equivalence checker in two steps (`make eco-equivalence`) | sign-off's equiv and rtl pass |
-| ECO bounds (own goals) | from the patch's synthesis | not applicable | cells added 119 (at most 298), removed 2 (at most 2), moved 0 (at most 0), nets rerouted 398 (at most 744) | not applicable |
-| hand-off views | LEF, Liberty at SS, TT and FF equal to the ones rebuilt | rebuilt check passes, LEF held against release 1.0's; models within 1.98 ps of the flat block (`make grade-liberty-check`) | rebuilt check passes; within 1.62 ps (`make eco-liberty-check`) | rebuilt check passes; within 1.9 ps on sign-off 5's database |
+| clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 962 MHz (1039 ps); releases 2.x 1002 MHz (998 ps) | +35.2 ps worst setup slack (the `rst_n` bound, `--only slack`) | +35.0 ps (the `rst_n` bound); +38.9 ps on the worst clocked path, lane 0's `b` to `product_sum` (`runs/speed_hold.rst`) | +30.0 ps (interpolator, `stage1_fraction_z` to `z_point`) |
+| hold at FF, 8 ps uncertainty | met | +10.2 ps in both modes (`--only slack`) | +10.6 ps in both modes | +9.6 ps |
+| port budgets, slew, capacitance, fanout | within limits | port budgets pass; electrical not run | all pass in both modes | all pass |
+| size | about 50,000 cells, LANES 4 to 8 | release 2.0's synthesis and 492 spare cells; size check not run | 58,856 cells in synthesis, 58,766 in the final netlist (size check's ceiling 150,000) | 57,982 in the patch's synthesis; 119 added and 2 removed in the layout |
+| outline, fixed at RTL freeze | 4:1 at 53%, die 30,797.0 to 30,798.5 um2 | release 1.0's die, core and pins (floorplan check); 55.65% routed; frozen check not run | release 1.0's die, core, pins and M8 to M9 supply (frozen check: 0 changes); 55.38% routed | unchanged (die 30,797.6 um2); 55.7% routed |
+| spare cells (release 2.1 on) | groups within 25 um of every row point, at most 0.7% of the cells | 41 groups of 12 cells, 55.0 um2 (0.59%), farthest row point 22.9 um (floorplan check) | none | none |
+| SLVT share | at most 35% of cells | 9.7% (own check) | 11.8% (own check) | 10.3% |
+| clock skew and insertion delay (own check) | skew at most 80 ps | 59.0 ps skew, 355.4 ps mean insertion at SS; 50.1 ps and 265.2 ps at TT | 52.5 ps skew, 361.6 ps mean insertion at SS; 43.5 ps and 270.5 ps at TT | 43.3 ps, 362.9 ps at SS; 34.7 ps and 271.3 ps at TT |
+| throughput | one cluster every 8 cycles (four lanes) | release 2.0's sources | 8.000 cycles per cluster (125 M clusters/s) | 8.000 (120 M clusters/s) |
+| refit loop | at most 40 cycles | release 2.0's sources | 31 cycles (RTL assertion on every update) | 31 cycles |
+| power at the virus's window, TT | recorded | not run | 42.87 mW, of which 23.25 mW SRAMs | 41.65 mW, of which 22.4 mW SRAMs |
+| static IR drop, worst bump phase, virus power | 2.4% (3% at 1.25 times) | not run | 1.52% VDD, 1.30% VSS; hot spot at the west end, by the clock root | 1.52% VDD, 1.29% VSS |
+| signals on M1 to M7, power on M8 and M9 | as stated | M2 to M7 signals (floorplan check) | M2 to M7 signals; M8 and M9 as release 1.0's (abstract byte-identical) | M2 to M7 signals, M8 and M9 supply |
+| DRC, LVS, routing | clean | not run | 0 violations beyond a stock block's, LVS and routing pass | the same |
+| scan shift and reset (own checks) | every chain shifts; no control output unknown after reset | 16 of 16 chains with the 41 spare flops; no unknown output, RTL and routed netlist | 16 of 16 chains; no unknown output, RTL and routed netlist | the same |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | release 2.0's bench | 99.8% and 99.3%; 100% and 100% | the same |
+| equivalence | final netlist equal to the RTL | sign-off's equiv and rtl pass on the first layout | sign-off's equiv and rtl pass; the equivalence checker on the stitched netlist in CI | sign-off's equiv and rtl pass; the equivalence checker in two steps (`make eco-equivalence`) |
+| ECO bounds (own goals) | from the patch's synthesis | not applicable | not applicable | cells added 119 (at most 298), removed 2 (at most 2), moved 0 (at most 0), nets rerouted 398 (at most 744) |
+| hand-off views | LEF, Liberty at SS, TT and FF equal to the ones rebuilt | LEF byte-identical with release 1.0's; models within 1.98 ps of the flat block (`make spare-liberty-check`); rebuilt check not run | rebuilt check passes, LEF held against release 1.0's; models within 1.98 ps of the flat block (`make grade-liberty-check`) | rebuilt check passes; within 1.62 ps (`make eco-liberty-check`) |
 
 The block is flat, so the sign-off times its one level with extracted parasitics in
 both modes, and no hierarchical timing applies.
 
 ## Status
 
-All three releases are signed off. Sign-off 10 (`make signoff` from a clean checkout of
-`6a2e64c` with an empty build folder) gave SIGNOFF PASS for releases 1.0, 1.1 and 2.0
-in one run, and the project's floorplan, clock, scan shift and reset checks pass on the
-three layouts. Releases 1.0 and 1.1 rebuilt byte-identical with sign-off 8 (`1d506ce`),
-with the figures of sign-offs 6 (`f74d725`) and 7 (`0b0a99f`). The speed grade's frozen
-table holds release 1.0's ports, pins, pin order, outline and supply wiring on M8, V8
-and M9, and found no change. `make release` (its three levels run side by side on sign-off 10's build) gives
-SIGNOFF PASS for releases 2.0, 1.0 and 1.1 under the release bars.
+Releases 1.0, 1.1 and 2.0 are signed off. Sign-off 10 (`make signoff` from a clean
+checkout of `6a2e64c` with an empty build folder) gave SIGNOFF PASS for the three in one
+run, the project's floorplan, clock, scan shift and reset checks passed on the three
+layouts, and `make release` passed on its build.
 
-Nothing is in `signoff/pending`. The documents, model, testbench, frozen RTL,
-constraints, flow, checks, hand-off views and integration notes are closed for every
-release, and the release notes list them with each release's weak points. The figures
-of this README come from the commits named in the table and in the CI section below.
+Releases 2.1 and 2.2 are not signed off. Their whole sign-off (`make signoff`, five
+levels in two lanes, sign-off 11) has not run. What stands:
+
+- Release 2.1 (layout of `0e4dac0`) passed the sign-off's `slack`, `equiv` and `rtl` on
+  its first layout and `slack` on the adopted one, and the four own checks on its routed
+  layout, with every spare flop shifting. Its utilization, 55.65%, misses its own aim of
+  55.6% by 0.05 points (`runs/spare_base.rst`).
+- Release 2.2's ECO keeps every cell of the base (the sign-off's `frozen` and `equiv`
+  pass), but it misses setup at SS by 376.9 ps on the unknown count after three tries
+  with spare cells alone. That miss stands in `signoff/pending`, with its cause
+  (`runs/eco2.rst`), and release 2.2 is not signed off.
+- Releases 1.0 and 2.0 rebuild byte-identical with sign-off 10's hashes after the flow
+  changes of release 2.1 (see the release notes).
+
+The figures of this README come from the runs and commits named in the table and in the
+CI section below.
 
 ## Building
 
@@ -113,32 +127,36 @@ that the power analysis reads and the hand-off views, and runs the whole sign-of
 both modes and then the project's own checks on that layout: floorplan, utilization and
 Vt mix, skew and insertion delay, and the scan shift and reset simulations of the
 routed netlist. It does the same for release 1.1 (`make eco`, into
-`build/medora_trf_eco1/`) and for the speed grade (`make grade`, into
-`build/medora_trf_1002/`), and prints each verdict and each own check on a line of its
-own. `make grade-signoff` runs the grade's level alone.
+`build/medora_trf_eco1/`), the speed grade (`make grade`, into `build/medora_trf_1002/`),
+release 2.1 (`make spare-base`, into `build/medora_trf_spare/`) and release 2.2 (`make
+eco2`, into `build/medora_trf_eco2/`). The five levels run in two lanes side by side on
+seven threads each (`SIGNOFF_LANE_THREADS`), since a level's sign-off peaks at 15 GB or
+more, and each verdict and own check is printed on a line of its own.
 
 `make views` builds the GDS, the LEF abstract, the Liberty models at SS, TT and FF, the
-SPEF, the netlists and the SDC into `build/medora_trf/views/`, and `make eco-views`
-those of release 1.1. `make views-signoff` adds the power-virus activity and the IR
-report of the last sign-off ([views/README.rst](views/README.rst)). `make grade-STAGE`
-runs a stage or target of the speed grade in its own folder (`make grade-views`, `make
-grade-liberty-check`, `make grade-equivalence`). `make release` runs the sign-off's
-release bars on the three builds.
+SPEF, the netlists and the SDC into `build/medora_trf/views/`, and `make eco-views`,
+`make grade-views`, `make spare-views` and `make eco2-views` those of the other releases.
+`make views-signoff` adds the power-virus activity and the IR report of the last sign-off
+([views/README.rst](views/README.rst)). `make grade-STAGE` and `make spare-STAGE` run a
+stage or target in the speed grade's or release 2.1's folder (`make grade-liberty-check`,
+`make spare-control-slack`, `make spare-check-spare-fails`). `make release` runs the
+sign-off's release bars on the five builds.
 
 Release 1.1's own make targets are `make eco-test-fails` (the new bench test failing on
 release 1.0's RTL), `make eco-equivalence` (the ECO's final netlist against the patched
-RTL) and `make eco-liberty-check` (its timing models against its flat block). The own
-checks beside the sign-off each have a target that shows them failing on a bad input:
-`make liberty-check` compares the timing models with the flat block, `make issue-slots`
-counts the scheduler's issue slots and the map banks' cycles by cause, `make
+RTL) and `make eco-liberty-check` (its timing models against its flat block). Release
+2.2's are `make eco2-test-fails`, `make eco2-equivalence` and `make eco2-liberty-check`.
+The own checks beside the sign-off each have a target that shows them failing on a bad
+input: `make liberty-check` compares the timing models with the flat block, `make
+issue-slots` counts the scheduler's issue slots and the map banks' cycles by cause, `make
 map-handover` drives back-to-back map writes, and `make recip-accuracy recip-rtl
-recip-posterior` check the reciprocal exhaustively. `make integration-tables` renews
-the tables of the integration notes from a finished build and its sign-off.
+recip-posterior` check the reciprocal exhaustively. `make integration-tables` and `make
+integration-spares` renew the tables of the integration notes from a finished build.
 
 The repository holds the RTL (`rtl/`, top `medora_trf`), the reference model and
 testbench (`model/`, `tb/`), the constraints (`constraints/`), the flow scripts, settings
-and own checks (`flow/`), ECO 1 (`eco/`), the speed grade (`speed/`), everything that
-names a tool (`tools/`), the sign-off configuration, locked limits and pending list
-(`signoff/`), the documents (`doc/`), the committed views (`views/`, with
-`views/release_1.1/` and `views/release_2.0/`) and the run table with a record of each
-run (`runs/`).
+and own checks (`flow/`), ECO 1 and ECO 2 (`eco/`), the speed grade (`speed/`), its
+spare-cell base (`spare/`), everything that names a tool (`tools/`), the sign-off
+configurations, locked limits and pending list (`signoff/`), the documents (`doc/`), the
+committed views (`views/`, with `views/release_1.1/`, `views/release_2.0/` and
+`views/release_2.1/`) and the run table with a record of each run (`runs/`).
