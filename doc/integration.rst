@@ -404,9 +404,9 @@ A later metal fix on release 2.1 is made as release 2.2's was (``eco/eco2.mk``):
    prove the final netlist.
 
 Release 2.2's fix (the refused gate write) needs the unknown count's whole next state
-in spare gates, and misses setup by 376.9 ps on the count (run record "Release 2.2:
-metal-only ECO, tries"). It is not signed off, and the table above shows the spares
-that its last try took. On release 2.1 every endpoint of the scheduler, all but one
+in spare gates, and misses setup by 357.8 ps at SS on the count at sign-off (run record
+"Release 2.2: metal-only ECO, tries"). It is not signed off, and the table above shows
+the spares that its last try took. On release 2.1 every endpoint of the scheduler, all but one
 of the output's and all but 53 of the front end's keep 100 ps of setup slack or more
 at SS for such a fix (run record "Release 2.1: spare-cell base", section Control
 units' slack).

@@ -381,7 +381,7 @@ Release 2.2 refuses a configuration write of the gate (address 11) with data bit
 set: the packet is accepted and dropped, the gate keeps its value, and the unknown
 count adds one, saturating at 63 (Medora-TRF block specification, sections
 Configuration registers and Errors). It is a metal-only ECO on release 2.1's routed
-database, and it is not signed off: its setup misses by 376.9 ps.
+database, and it is not signed off: its setup misses by 357.8 ps at SS.
 
 .. image:: ../runs/img/eco2_spares.png
    :width: 100%
@@ -409,8 +409,8 @@ and at most 326 nets may be rerouted, a bound derived from the patch before the 
 Weak points
 -----------
 
-* Setup misses by 376.9 ps at SS on the unknown count (run record "Release 2.2:
-  metal-only ECO, tries"). The patch's synthesis rebuilds the count's whole next
+* Setup misses by 357.8 ps at SS on the unknown count, and nine spare inputs exceed
+  the slew limit by up to 2.4 ps (run record "Release 2.2: metal-only ECO, tries"). The patch's synthesis rebuilds the count's whole next
   state, which takes 48 spare gates in chains of 10 to 12 across about 120 um.
 * The first plan (131,072 random patterns) missed five of the seven changed register
   inputs, and only the sign-off's equivalence showed it. The stage now uses 524,288

@@ -118,16 +118,41 @@ Each spare stage then drives up to 25 to 50 um of wire at drive x1, about 40 to 
 ps at SS. The gate enable's path, with five stages, keeps +207.2 ps.
 
 Three well-founded tries on the whole change (placement by the chain, nearest copies
-and buffered taps, mapping for depth) leave the count 376.9 ps short. No base-layer
+and buffered taps, mapping for depth) leave the count 376.9 ps short at the router's
+extraction and 357.8 ps short at sign-off. No base-layer
 change takes their place, so release 2.2 is not signed off, and the miss stands in
 ``signoff/pending``. A fix that meets timing would need either spares in the
 engine's south band with more NOR2 per group, or a patch whose synthesis keeps the
 count's incrementer and adds only the refusal to its enable (three gates), which
 the synthesis of the whole RTL does not give.
 
+Sign-off's read of try 4
+========================
+
+``signoff run signoff/medora_trf_eco2.toml --only frozen,goals,equiv,rtl,slack,electrical
+--out build/signoff/eco2_probe3``:
+
+::
+
+   PASS  frozen       9 of 9 items passed, 227 s
+   PASS  equiv        6 of 6 items passed, 233 s
+   FAIL  electrical   11 of 13 items passed, 374 s
+           fail slew/func/SS: 9 pins over; worst spare_17_nor2_0/A 0.3224 ns (at most 0.32), spare_16_nor2_0/B 0.3215 ns (at most 0.32)
+   FAIL  slack        35 of 36 items passed, 376 s
+           fail setup/func/SS: -0.35782 ns (at least 0), u_packet_unpacker.read_select$_SDFFE_PP0P_/QN to u_packet_unpacker.unknown_count[5]$_SDFFE_PP0P_/D; 5 of 22669 endpoints miss, by 1.228 ns in all
+   PASS  rtl          7 of 7 items passed, 590 s
+   figures: period_ns=0.998 setup_slack_ns=-0.35782 hold_slack_ns=0.010801
+
+The frozen table with ``base_layers`` and ``clock_tree`` passes, and the goals read 0
+cells added, removed, moved and resized and 103 nets rerouted against the bound of
+326. (The goals check as a whole reads error in this run, because ``--only`` measured
+no bench or area figure for the specification's own goals.) Hold is +10.8 ps. The
+setup miss and the nine slews over the limit stand in ``signoff/pending``. The four own
+checks pass on the layout: 16 chains shift with the spare flops, no output is unknown
+after reset, skew is 57.6 ps at SS, and the floorplan check finds the 41 groups whole.
+
 Not run
 =======
 
-The whole sign-off of release 2.2 has not run. The figures above are the router's
-extraction; the sign-off's own read of try 4 (``--only
-frozen,goals,equiv,rtl,slack,electrical``) is in the README once it ends.
+The whole sign-off and the release bars of release 2.2 have not run, nor has ``make
+eco2-equivalence``.

@@ -27,7 +27,7 @@ Release 2.1's figures are from its run record (`runs/spare_base.rst`, trial 4 of
 `0e4dac0`, with the sign-off's `slack` check alone and the project's own checks),
 release 2.0's from sign-off 10 (`runs/signoff_10.rst`) and release 1.1's from sign-off 7
 (`runs/eco1.rst`), which sign-offs 8 and 10 reproduce, unless a row names another run.
-Release 1.0's figures are in the release notes. Release 2.2 misses setup by 376.9 ps
+Release 1.0's figures are in the release notes. Release 2.2 misses setup by 357.8 ps at sign-off
 (`runs/eco2.rst`) and has no column.
 
 | target | specification | release 2.1 (trial 4, not signed off) | release 2.0 (sign-off 10, `6a2e64c`) | release 1.1 (sign-off 7, `0b0a99f`) |
@@ -70,8 +70,9 @@ levels in two lanes, sign-off 11) has not run. What stands:
   layout, with every spare flop shifting. Its utilization, 55.65%, misses its own aim of
   55.6% by 0.05 points (`runs/spare_base.rst`).
 - Release 2.2's ECO keeps every cell of the base (the sign-off's `frozen` and `equiv`
-  pass), but it misses setup at SS by 376.9 ps on the unknown count after three tries
-  with spare cells alone. That miss stands in `signoff/pending`, with its cause
+  pass), but it misses setup at SS by 357.8 ps on the unknown count after three tries
+  with spare cells alone, and nine spare inputs exceed the slew limit by up to 2.4 ps.
+  Both stand in `signoff/pending`, with their cause
   (`runs/eco2.rst`), and release 2.2 is not signed off.
 - Releases 1.0 and 2.0 rebuild byte-identical with sign-off 10's hashes after the flow
   changes of release 2.1 (see the release notes).
