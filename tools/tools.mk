@@ -16,6 +16,9 @@ EQUIV_JOB = tools/eqcheck_job.yaml.in
 # netlist against netlist, registers paired by name
 EQUIV_NETLIST_JOB = tools/eqcheck_netlist_job.yaml.in
 
+# netlist against netlist with registers free, for a layout whose spare flops have no partner
+EQUIV_SPARE_JOB = tools/eqcheck_spare_job.yaml.in
+
 VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; $(EQUIV_TOOL) --version; $(SIM_TOOL) --version
 
 # four-state simulation of a file list at its top, cells and macros without timing
