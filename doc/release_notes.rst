@@ -415,6 +415,8 @@ Weak points
 * The first plan (131,072 random patterns) missed five of the seven changed register
   inputs, and only the sign-off's equivalence showed it. The stage now uses 524,288
   patterns, and the proof stays the judge.
-* The whole sign-off, the release bars and the equivalence checker's proof of the
-  final netlist have not run on the final layout.
+* The equivalence checker proves the final netlist with registers free, since the
+  spare flops have no partner. On release 2.1's netlist, which lacks the change, that
+  proof ends undecided (exit 2) rather than with a counterexample.
+* The whole sign-off and the release bars have not run.
 

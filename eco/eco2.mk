@@ -140,7 +140,8 @@ eco2-signoff-inputs: $(ECO2_GDS) eco2-views power-views $(ECO2_SCAN_REPORT)
 
 # proof of the ECO's final netlist against the patched RTL, scan held off, in two steps, as for
 # release 1.1: the patched synthesis against the patched RTL, then the final netlist against
-# that synthesis with registers paired by name
+# that synthesis. The second step leaves registers free, since the spare flops have no partner
+# (paired, it ends undecided on them).
 ECO2_EQ := $(ECO2_BUILD)/equivalence
 ECO2_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO2_DESIGN))
 .PHONY: eco2-equivalence
@@ -154,9 +155,23 @@ eco2-equivalence: $(ECO2_GDS)
 	cp -r $(ECO2_BUILD)/synth/stages $(ECO2_EQ)/synth/in/stages
 	cp $(ECO2_EQ)/synth/in/netlist.v $(ECO2_EQ)/layout/in/golden.v
 	$(ECO_EQ_JOB) $(EQUIV_JOB) > $(ECO2_EQ)/synth/job.yaml
-	$(ECO_EQ_JOB) $(EQUIV_NETLIST_JOB) > $(ECO2_EQ)/layout/job.yaml
+	$(ECO_EQ_JOB) $(EQUIV_SPARE_JOB) > $(ECO2_EQ)/layout/job.yaml
 	cd $(ECO2_EQ)/synth && cd "$$(pwd -P)" && $(EQUIV) job.yaml
 	cd $(ECO2_EQ)/layout && cd "$$(pwd -P)" && $(EQUIV) job.yaml
+
+# the second step must fail on release 2.1's final netlist, which lacks the change
+ECO2_EQ_FAIL := $(ECO2_BUILD)/equivalence_fails
+.PHONY: eco2-equivalence-fails
+eco2-equivalence-fails: $(ECO2_GDS)
+	@rm -rf $(ECO2_EQ_FAIL) && mkdir -p $(ECO2_EQ_FAIL)/in
+	TOP=$(TOP) INPUT_NETLIST=$(ECO2_BUILD)/synth/$(TOP).v NETLIST=$(ECO2_EQ_FAIL)/in/golden.v \
+	  $(PNR) eco/synth_proof_netlist.tcl > $(ECO2_EQ_FAIL)/synth_netlist.log 2>&1
+	INPUT_DB=$(SPARE_BASE_DB) NETLIST=$(ECO2_EQ_FAIL)/in/netlist.v $(PNR) flow/proof_netlist.tcl > $(ECO2_EQ_FAIL)/netlist.log 2>&1
+	$(ECO_EQ_JOB) $(EQUIV_SPARE_JOB) > $(ECO2_EQ_FAIL)/job.yaml
+	@if cd $(ECO2_EQ_FAIL) && cd "$$(pwd -P)" && $(EQUIV) job.yaml > run.log 2>&1; then \
+	  echo "the proof passed release 2.1's netlist against the patched synthesis"; exit 1; fi
+	@grep -m 1 'Verdict' $(ECO2_EQ_FAIL)/run.log
+	@echo "equivalence: fails on release 2.1's netlist, as it must"
 
 # the own checks on the ECO's layout, as the sign-off runs them (make eco2-own-floorplan, ...)
 eco2-own-%: $(ECO2_GDS) $(ECO2_SCAN_REPORT) FORCE

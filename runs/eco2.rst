@@ -151,8 +151,24 @@ setup miss and the nine slews over the limit stand in ``signoff/pending``. The f
 checks pass on the layout: 16 chains shift with the spare flops, no output is unknown
 after reset, skew is 57.6 ps at SS, and the floorplan check finds the 41 groups whole.
 
+Equivalence checker
+===================
+
+``make eco2-equivalence`` proves the patched synthesis against the patched RTL and then
+the final netlist against the patched synthesis, both with scan held off:
+
+::
+
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free (not paired one to one), assuming inputs held at constants: scan_en=0 ...
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free (not paired one to one), assuming inputs held at constants: scan_en=0 ...
+
+With registers paired by name, as release 1.1's second step runs, the checker ended
+undecided (exit 2) on the 41 spare flops, which have no partner, so the second step
+leaves registers free. ``make eco2-equivalence-fails`` runs that step on release 2.1's
+final netlist, which lacks the change. It does not pass, but it ends undecided (exit 2,
+"no relation between the registers was found") rather than with a counterexample.
+
 Not run
 =======
 
-The whole sign-off and the release bars of release 2.2 have not run, nor has ``make
-eco2-equivalence``.
+The whole sign-off and the release bars of release 2.2 have not run.

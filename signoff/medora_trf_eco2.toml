@@ -95,6 +95,18 @@ sources.VSS = [["M9", 86.08, 38.08], ["M9", 86.08, 44.08], ["M9", 86.08, 50.08],
 committed = "views/medora_trf.lef"
 built = "build/medora_trf_eco2/views/medora_trf.lef"
 
+[[rebuilt]]
+committed = "views/release_2.2/medora_trf_ss.lib"
+built = "build/medora_trf_eco2/views/medora_trf_ss.lib"
+
+[[rebuilt]]
+committed = "views/release_2.2/medora_trf_tt.lib"
+built = "build/medora_trf_eco2/views/medora_trf_tt.lib"
+
+[[rebuilt]]
+committed = "views/release_2.2/medora_trf_ff.lib"
+built = "build/medora_trf_eco2/views/medora_trf_ff.lib"
+
 # a metal-only change: release 2.1's cells, fill and clock tree where they were, its slot, and
 # its supply wiring on M8, V8 and M9
 [frozen]
