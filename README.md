@@ -150,7 +150,8 @@ sign-off's release bars on the five builds.
 Release 1.1's own make targets are `make eco-test-fails` (the new bench test failing on
 release 1.0's RTL), `make eco-equivalence` (the ECO's final netlist against the patched
 RTL) and `make eco-liberty-check` (its timing models against its flat block). Release
-2.2's are `make eco2-test-fails`, `make eco2-equivalence` and `make eco2-liberty-check`.
+2.2's are `make eco2-test-fails`, `make eco2-equivalence` (with `make
+eco2-equivalence-fails`) and `make eco2-liberty-check`.
 The own checks beside the sign-off each have a target that shows them failing on a bad
 input: `make liberty-check` compares the timing models with the flat block, `make
 issue-slots` counts the scheduler's issue slots and the map banks' cycles by cause, `make
