@@ -93,19 +93,19 @@ Required tools:
 The test command, run by CI on every landing, is `make ci`. It runs eight parts side by
 side, each on its own share of the cores (`CI_SHARES`). Most of each sign-off part's
 time is one compiler process that builds the bench, so the parts use far fewer cores
-than their shares. On a clean checkout of `1022164` CI passed in 1,162 s (19.4 minutes)
+than their shares. On a clean checkout of `ff9419b` CI passed in 1,140 s (19.0 minutes)
 on an otherwise quiet machine:
 
 | part | threads | ended by |
 |---|---|---|
-| the sign-off command on release 1.0's sources (`lock`, `design`, `bench`, `coverage`, `mutants`) | 6 | 1,110 s (mutants 1,106 s) |
-| the same on the speed grade's patched sources at 998 ps, without `mutants`; release 2.1 has the same sources | 5 | 1,110 s (coverage 1,018 s) |
-| the speed grade's `mutants`, a sign-off run of its own | 5 | 1,149 s (1,147 s) |
-| release 1.1's patched bench (`lock`, `design`, `bench`) | 3 | 1,149 s (976 s) |
-| release 2.2's patched bench, and its new test failing on release 2.1's RTL | 3 | 1,149 s (1,007 s) |
-| release 1.0's flow through scan stitching with the constraint, macro, supply, floorplan and scan checks, the scan shift simulation through all 16 chains, the four-state reset simulation (each with its fail demonstration), the early sign-off on the placed DEF in both modes and the equivalence proof of the placed netlist | 2 | 250 s |
-| the same flow, checks, simulations, early sign-off and proof for the speed grade | 2 | 252 s |
-| release 2.1's flow through scan stitching with the same checks, the spare groups' check with its fail demonstration, the shift simulation with every spare flop and with one spare's scan enable tied low (which must fail), reset, and the early sign-off | 2 | 252 s |
+| the sign-off command on release 1.0's sources (`lock`, `design`, `bench`, `coverage`, `mutants`) | 6 | 1,095 s (mutants 1,092 s) |
+| the same on the speed grade's patched sources at 998 ps, without `mutants`; release 2.1 has the same sources | 5 | 1,095 s (coverage 1,030 s) |
+| the speed grade's `mutants`, a sign-off run of its own | 5 | 1,130 s (1,127 s) |
+| release 1.1's patched bench (`lock`, `design`, `bench`) | 3 | 1,130 s (1,005 s) |
+| release 2.2's patched bench, and its new test failing on release 2.1's RTL | 3 | 1,130 s (1,016 s) |
+| release 1.0's flow through scan stitching with the constraint, macro, supply, floorplan and scan checks, the scan shift simulation through all 16 chains, the four-state reset simulation (each with its fail demonstration), the early sign-off on the placed DEF in both modes and the equivalence proof of the placed netlist | 2 | 243 s |
+| the same flow, checks, simulations, early sign-off and proof for the speed grade | 2 | 244 s |
+| release 2.1's flow through scan stitching with the same checks, the spare groups' check with its fail demonstration, the shift simulation with every spare flop and with one spare's scan enable tied low (which must fail), reset, and the early sign-off | 2 | 248 s |
 
 The mutant passes set the time. Each builds the bench once more, and the bench of
 releases 1.1 to 2.2 takes 15 to 17 minutes of one compiler process, because with
@@ -114,8 +114,8 @@ lines. Release 2.2's test runs in a process of its own, so that this file does n
 called from the main process it made the file 238,009 lines long, and CI took 2,156 s
 (design review row 26). Before `022e5e2` the grade's mutant build waited in one sign-off
 run's core pool for its bench and coverage builds, and CI took 2,001 s (section
-Continuous integration of the [release notes](doc/release_notes.rst)). CI has 38 s in
-hand, and its floor is one bench build.
+Continuous integration of the [release notes](doc/release_notes.rst)). CI has 60 s in
+hand, and its floor is one bench build (1,162 s on `1022164`).
 
 The stages run one by one with `make synth floorplan pdn scan_swap place_global
 scan_stitch place_detail cts route_global route_detail eco gds`, each with a saved
