@@ -28,7 +28,3 @@ SIM_RUN = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(SIM_SEED) -nospecify --thr
 
 # two-state build of a bench, which takes Verilator's options
 VERILATE = $(SIM_TOOL) verilate
-
-# a small module mapped onto the named cells alone, for a spare-cell ECO:
-# $(call SPARE_MAP,TOP,LIBERTY,DONT_USE,NETLIST,SOURCES,SDC)
-SPARE_MAP = $(SYNTH_TOOL) --top $(1) $(addprefix --lib ,$(2)) $(addprefix --dont-use ,$(3)) $(addprefix --sdc ,$(6)) --same-polarity --threads 1 -o $(4) $(5)
