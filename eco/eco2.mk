@@ -1,8 +1,9 @@
 # Release 2.2: metal-only ECO 2 on the routed database of release 2.1
 #
 # The patch holds the RTL, model, bench and design description change. It is applied after
-# the clamp patch to a copy of release 2.1's sources, the copy is synthesized, and the ECO stage
-# maps the changed logic onto release 2.1's spare cells and reroutes only their nets.
+# the clamp patch to a copy of release 2.1's sources, which is synthesized for the sign-off's
+# proofs. The layout change is cut by hand into release 2.1's routed netlist: its gates go onto
+# release 2.1's spare cells, and only their nets are rerouted.
 
 ECO2 := eco2
 ECO2_PATCH := eco/negative_gate.patch
@@ -49,37 +50,21 @@ SPARE_BASE_DB := $(SPARE_BUILD)/eco/eco.odb
 eco2-base: $(GRADE_DESIGN) $(RELEASE_PINS)
 	@$(SPARE_MAKE) $(SPARE_BASE_DB)
 
-# the spare masters that a patch may use, and every other cell of their libraries
-SPARE_MASTERS = $(shell echo 'source flow/kit.tcl; load_settings spare; foreach {master count} $$spare_group { if {![regexp {^(TIE|SDF)} $$master]} { puts $$master } }' | tclsh)
-SPARE_LIBS = $(shell echo 'source flow/kit.tcl; puts [lsearch -all -inline [kit_libs SS] *_LVT_*]' | tclsh)
-SPARE_DONT_USE = $(shell python3 eco/spare_patch.py others --liberty $(SPARE_LIBS) --allowed $(SPARE_MASTERS))
-
-# The change is found against the base's netlist with enough random patterns to reach a
-# refused gate write with each value of the count's low bits: at 131,072 patterns only the
-# count's lowest bit was seen to change, and the sign-off's equivalence failed on the other five.
-# Its gates are mapped onto the spare masters, and the layout stage places them on free spares
-# and reroutes their nets.
-ECO2_PATTERNS := 524288
-$(ECO2_STAGE)/inputs.sha: eco2-base eco2-synth FORCE
-	@{ echo "clock period $(GRADE_PERIOD_PS) ps"; sha256sum $(SPARE_BASE_DB) $(SPARE_BUILD)/eco/eco.v $(ECO2_BUILD)/synth/$(TOP).v \
-	  eco/netlist_diff.py eco/spare_patch.py eco/spare_eco.tcl eco/patch.sdc tools/tools.mk $(OPEN_STAGE) \
+# The change is cut by hand at release 2.1's existing enables (eco/negative_gate_cut.tcl):
+# the cut's nets are found by query on the routed database, and the layout stage puts its
+# gates on free spares and reroutes only their nets.
+ECO2_PLAN := eco/negative_gate_cut.tcl
+$(ECO2_STAGE)/inputs.sha: eco2-base FORCE
+	@{ echo "clock period $(GRADE_PERIOD_PS) ps"; sha256sum $(SPARE_BASE_DB) \
+	  $(ECO2_PLAN) eco/spare_eco.tcl tools/tools.mk $(OPEN_STAGE) \
 	  $(call settings,repair route eco spare); } | $(STAMP) $@
 
 $(ECO2_DB): $(ECO2_STAGE)/inputs.sha
-	python3 eco/netlist_diff.py $(SPARE_BUILD)/eco/eco.v $(ECO2_BUILD)/synth/$(TOP).v \
-	  --liberty $(SS_LIBS) --ignore-ports 'scan_out*' --layout-pins SI SE --layout-cells 'spare_*' \
-	  --patterns $(ECO2_PATTERNS) --prefix $(ECO2)_ -o $(ECO2_STAGE)/plan.tcl --summary $(ECO2_STAGE)/plan.json
-	python3 eco/spare_patch.py module $(ECO2_STAGE)/plan.tcl --liberty $(SS_LIBS) \
-	  -o $(ECO2_STAGE)/patch.v --map $(ECO2_STAGE)/patch_ports.json
-	$(call SPARE_MAP,eco_patch,$(SPARE_LIBS),$(SPARE_DONT_USE),$(ECO2_STAGE)/patch_mapped.v,$(ECO2_STAGE)/patch.v,eco/patch.sdc) \
-	  > $(ECO2_STAGE)/patch_map.log 2>&1 || { tail -n 20 $(ECO2_STAGE)/patch_map.log; exit 1; }
-	python3 eco/spare_patch.py plan $(ECO2_STAGE)/patch_mapped.v --map $(ECO2_STAGE)/patch_ports.json \
-	  --allowed $(SPARE_MASTERS) -o $(ECO2_STAGE)/spare_plan.tcl
 	@start=$$(date +%s); \
-	STAGE_DIR=$(ECO2_STAGE) INPUT_DB=$(SPARE_BASE_DB) SPARE_PLAN=$(ECO2_STAGE)/spare_plan.tcl \
+	STAGE_DIR=$(ECO2_STAGE) INPUT_DB=$(SPARE_BASE_DB) SPARE_PLAN=$(ECO2_PLAN) \
 	  FLOW_SDC=$(FLOW_SDC) ECO_NAME=$(ECO2) GRADE_SETTINGS="speed/settings spare/settings" CLK_PERIOD_PS=$(GRADE_PERIOD_PS) \
 	  $(PNR) eco/spare_eco.tcl > $(ECO2_STAGE)/$(ECO2).log 2>&1 || { tail -n 40 $(ECO2_STAGE)/$(ECO2).log; exit 1; }; \
-	grep '^eco:' $(ECO2_STAGE)/$(ECO2).log; \
+	grep '^cut:\|^eco:' $(ECO2_STAGE)/$(ECO2).log; \
 	echo "$(ECO2): $$(( $$(date +%s) - start )) s"
 	@cat $(ECO2_STAGE)/paths.txt
 
@@ -136,17 +121,18 @@ eco2-views: $(ECO2_GDS)
 eco2-liberty-check: $(ECO2_GDS)
 	@$(ECO2_MAKE) liberty-check $(ECO2_VIEW_ARGS)
 
-eco2-signoff-inputs: $(ECO2_GDS) eco2-views power-views $(ECO2_SCAN_REPORT)
+eco2-signoff-inputs: $(ECO2_GDS) eco2-synth eco2-views power-views $(ECO2_SCAN_REPORT)
 
-# proof of the ECO's final netlist against the patched RTL, scan held off, in two steps, as for
-# release 1.1: the patched synthesis against the patched RTL, then the final netlist against
-# that synthesis. The second step leaves registers free, since the spare flops have no partner
-# (paired, it ends undecided on them).
+# proof of the ECO's final netlist against the patched RTL, scan held off, as for release 1.1:
+# the patched synthesis against the patched RTL, then the final netlist against that synthesis.
+# The second step leaves registers free, since the spare flops have no partner. The third pairs
+# registers by name on a proof copy whose spare flops are tied low (eco/tie_spare_flops.py
+# checks that only scan inputs and scan-out gates read them, which scan_en holds off).
 ECO2_EQ := $(ECO2_BUILD)/equivalence
 ECO2_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO2_DESIGN))
 .PHONY: eco2-equivalence
-eco2-equivalence: $(ECO2_GDS)
-	@rm -rf $(ECO2_EQ) && mkdir -p $(ECO2_EQ)/synth/in $(ECO2_EQ)/layout/in
+eco2-equivalence: $(ECO2_GDS) eco2-synth
+	@rm -rf $(ECO2_EQ) && mkdir -p $(ECO2_EQ)/synth/in $(ECO2_EQ)/layout/in $(ECO2_EQ)/paired/in
 	$(EQUIV_REF) $(addprefix --lib ,$(SS_LIBS)) -o $(ECO2_EQ)/synth/in/ref.v --findings $(ECO2_EQ)/synth/in/ref.found \
 	  $(ECO2_RTL_FILES) > $(ECO2_EQ)/ref.log 2>&1
 	TOP=$(TOP) INPUT_NETLIST=$(ECO2_BUILD)/synth/$(TOP).v NETLIST=$(ECO2_EQ)/synth/in/netlist.v \
@@ -154,24 +140,34 @@ eco2-equivalence: $(ECO2_GDS)
 	INPUT_DB=$(ECO2_DB) NETLIST=$(ECO2_EQ)/layout/in/netlist.v $(PNR) flow/proof_netlist.tcl > $(ECO2_EQ)/netlist.log 2>&1
 	cp -r $(ECO2_BUILD)/synth/stages $(ECO2_EQ)/synth/in/stages
 	cp $(ECO2_EQ)/synth/in/netlist.v $(ECO2_EQ)/layout/in/golden.v
+	cp $(ECO2_EQ)/synth/in/netlist.v $(ECO2_EQ)/paired/in/golden.v
+	python3 eco/tie_spare_flops.py $(ECO2_EQ)/layout/in/netlist.v -o $(ECO2_EQ)/paired/in/netlist.v
 	$(ECO_EQ_JOB) $(EQUIV_JOB) > $(ECO2_EQ)/synth/job.yaml
 	$(ECO_EQ_JOB) $(EQUIV_SPARE_JOB) > $(ECO2_EQ)/layout/job.yaml
+	$(ECO_EQ_JOB) $(EQUIV_NETLIST_JOB) > $(ECO2_EQ)/paired/job.yaml
 	cd $(ECO2_EQ)/synth && cd "$$(pwd -P)" && $(EQUIV) job.yaml
 	cd $(ECO2_EQ)/layout && cd "$$(pwd -P)" && $(EQUIV) job.yaml
+	cd $(ECO2_EQ)/paired && cd "$$(pwd -P)" && $(EQUIV) job.yaml
 
-# the second step must fail on release 2.1's final netlist, which lacks the change
+# The proof register by register must find the difference on release 2.1's final netlist, which
+# lacks the change, and end with a counterexample (exit 1), not undecided. The tie script must
+# refuse a netlist in which a spare flop's output reaches a data input.
 ECO2_EQ_FAIL := $(ECO2_BUILD)/equivalence_fails
 .PHONY: eco2-equivalence-fails
-eco2-equivalence-fails: $(ECO2_GDS)
-	@rm -rf $(ECO2_EQ_FAIL) && mkdir -p $(ECO2_EQ_FAIL)/in
+eco2-equivalence-fails: $(ECO2_GDS) eco2-synth
+	@rm -rf $(ECO2_EQ_FAIL) && mkdir -p $(ECO2_EQ_FAIL)/in $(ECO2_EQ_FAIL)/base
 	TOP=$(TOP) INPUT_NETLIST=$(ECO2_BUILD)/synth/$(TOP).v NETLIST=$(ECO2_EQ_FAIL)/in/golden.v \
 	  $(PNR) eco/synth_proof_netlist.tcl > $(ECO2_EQ_FAIL)/synth_netlist.log 2>&1
-	INPUT_DB=$(SPARE_BASE_DB) NETLIST=$(ECO2_EQ_FAIL)/in/netlist.v $(PNR) flow/proof_netlist.tcl > $(ECO2_EQ_FAIL)/netlist.log 2>&1
-	$(ECO_EQ_JOB) $(EQUIV_SPARE_JOB) > $(ECO2_EQ_FAIL)/job.yaml
-	@if cd $(ECO2_EQ_FAIL) && cd "$$(pwd -P)" && $(EQUIV) job.yaml > run.log 2>&1; then \
-	  echo "the proof passed release 2.1's netlist against the patched synthesis"; exit 1; fi
-	@grep -m 1 'Verdict' $(ECO2_EQ_FAIL)/run.log
-	@echo "equivalence: fails on release 2.1's netlist, as it must"
+	INPUT_DB=$(SPARE_BASE_DB) NETLIST=$(ECO2_EQ_FAIL)/base/netlist.v $(PNR) flow/proof_netlist.tcl > $(ECO2_EQ_FAIL)/netlist.log 2>&1
+	python3 eco/tie_spare_flops.py $(ECO2_EQ_FAIL)/base/netlist.v -o $(ECO2_EQ_FAIL)/in/netlist.v
+	@sed '0,/\.D([^)]*)/s//.D(spare_00_flop_qn)/' $(ECO2_EQ_FAIL)/base/netlist.v > $(ECO2_EQ_FAIL)/base/damaged.v
+	@if python3 eco/tie_spare_flops.py $(ECO2_EQ_FAIL)/base/damaged.v -o $(ECO2_EQ_FAIL)/base/damaged_tied.v; then \
+	  echo "the tie script took a netlist in which a spare flop's output reaches a data input"; exit 1; fi
+	$(ECO_EQ_JOB) $(EQUIV_NETLIST_JOB) > $(ECO2_EQ_FAIL)/job.yaml
+	@status=0; (cd $(ECO2_EQ_FAIL) && cd "$$(pwd -P)" && $(EQUIV) job.yaml > run.log 2>&1) || status=$$?; \
+	grep -m 1 'points that differ' $(ECO2_EQ_FAIL)/run.log | sed 's/.*diagnosis: //'; grep -m 1 'Verdict' $(ECO2_EQ_FAIL)/run.log; \
+	if test $$status -ne 1; then echo "the proof ended with exit $$status on release 2.1's netlist, not 1 with a counterexample"; exit 1; fi
+	@echo "equivalence: release 2.1's netlist differs from the patched synthesis, with a counterexample, as it must"
 
 # the own checks on the ECO's layout, as the sign-off runs them (make eco2-own-floorplan, ...)
 eco2-own-%: $(ECO2_GDS) $(ECO2_SCAN_REPORT) FORCE

@@ -17,13 +17,26 @@ foreach inst [$block getInsts] {
 # the plan: spare gates, and the sinks that they take over
 set gates {}
 set sinks {}
-proc spare_gate {gate master pins} {
-  global gates
+set watched {}
+set anchors {}
+# a gate with a place ({x y} in database units) goes to the free spare nearest that place;
+# one without goes where its drivers and loads pull it
+proc spare_gate {gate master pins {anchor {}}} {
+  global gates anchors
   lappend gates [list $gate $master $pins]
+  if {$anchor ne ""} {
+    dict set anchors $gate $anchor
+  }
 }
 proc spare_sink {cell pin reference} {
-  global sinks
+  global sinks watched
   lappend sinks [list $cell $pin $reference]
+  lappend watched [list $cell $pin]
+}
+# further pins whose slack the report follows
+proc spare_watch {cell pin} {
+  global watched
+  lappend watched [list $cell $pin]
 }
 source $::env(SPARE_PLAN)
 
@@ -33,8 +46,8 @@ proc sink_slack {cell pin} {
   return [expr {$slack eq "" || $slack eq "INF" ? "none" : [format %.1f $slack]}]
 }
 set report [open $out/paths.txt w]
-puts $report "# sink, setup slack at SS (ps): base, global routes, extracted"
-foreach sink $sinks {
+puts $report "# sink or watched pin, setup slack at SS (ps): base, global routes, extracted"
+foreach sink $watched {
   lassign $sink cell pin
   dict set before "$cell/$pin" [sink_slack $cell $pin]
 }
@@ -42,12 +55,15 @@ puts "eco: base, setup [format %.2f [worst_slack -max]] ps, hold [format %.2f [w
 
 global_route -start_incremental
 
-# nets of the plan's references
+# nets of the plan's references: {pin CELL PIN NET} an existing net, which a gate reads at its
+# nearest copy or through a tap buffer; {direct CELL PIN NET} that net itself, on its own wire;
+# {port NAME}; {new NAME} a net of the plan; {const 0|1} the group's tie cell
 proc reference_net {reference} {
   global block name
   lassign $reference kind first second third
   switch $kind {
-    pin {
+    pin -
+    direct {
       set inst [$block findInst $first]
       if {$inst ne "NULL" && [[$inst findITerm $second] getNet] ne "NULL"} {
         return [[$inst findITerm $second] getNet]
@@ -173,9 +189,13 @@ foreach gate $gates {
   }
   dict set place [lindex $gate 0] [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
 }
+dict for {gate_name anchor} $anchors {
+  dict set place $gate_name $anchor
+}
 for {set round 0} {$round < 100} {incr round} {
   foreach gate $gates {
     set gate_name [lindex $gate 0]
+    if {[dict exists $anchors $gate_name]} continue
     set points [dict get $fixed $gate_name]
     foreach other [dict get $links $gate_name] {
       lappend points [dict get $place $other]
@@ -317,6 +337,7 @@ foreach gate $gates {
     }
     if {[lindex $reference 0] eq "const"} {
       set net [$block findNet ${group}_tie_[expr {[lindex $reference 1] ? "high" : "low"}]]
+      $net setDoNotTouch 0
     } elseif {[lindex $reference 0] in {pin port}} {
       set net [read_net [reference_net $reference] $spare_x $spare_y]
     } else {
@@ -358,7 +379,7 @@ dict for {net_name net} $touched {
 }
 global_route -end_incremental -congestion_report_file $out/congestion.rpt
 estimate_parasitics -global_routing
-foreach sink $sinks {
+foreach sink $watched {
   lassign $sink cell pin
   dict set global "$cell/$pin" [sink_slack $cell $pin]
 }
@@ -396,13 +417,28 @@ write_def $out/$name.def
 write_verilog $out/$name.v
 
 extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
-foreach sink $sinks {
+foreach sink $watched {
   lassign $sink cell pin
   puts $report "$cell/$pin [dict get $before $cell/$pin] [dict get $global $cell/$pin] [sink_slack $cell $pin]"
 }
 close $report
 report_checks -path_delay max -through [get_pins -of_objects [get_cells [lmap entry $used { lindex $entry 1 }]]] \
   -group_path_count 4 -endpoint_path_count 2 -fields {capacitance slew fanout} > $out/eco_paths.rpt
+set slews [open $out/slews.txt w]
+puts $slews "# signal pins of the spares used and of the sinks: slew at SS (ps), the router's extraction"
+foreach entry $used {
+  set inst [$block findInst [lindex $entry 1]]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+    set pin_name [lindex $entry 1]/[[$iterm getMTerm] getName]
+    puts $slews "$pin_name [format %.1f [get_property [get_pins $pin_name] slew_max]]"
+  }
+}
+foreach sink $sinks {
+  lassign $sink cell pin
+  puts $slews "$cell/$pin [format %.1f [get_property [get_pins $cell/$pin] slew_max]]"
+}
+close $slews
 report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay max -scenes ss -group_path_count 5 -format end > $out/setup_ss.rpt

@@ -115,12 +115,13 @@ keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["M8", "V8", "M9"]
 reason = "base_layers and clock_tree hold release 2.1's cells, fill and tree, so that the masks below the metal are reused; ports, pins, pin_order and outline hold its slot in the chip; M8, V8 and M9 carry the chip's supply straps, which the fix must not touch"
 
-# Bounds written from the patch before the run (build/medora_trf_eco2/eco2/spare_plan.tcl):
-# 48 spare gates, 20 released nets that they read and 7 sinks. A metal-only fix adds, removes,
-# moves and resizes nothing. The nets that it touches are at most the 48 new nets, the 20 read,
-# the 7 that the sinks leave, one tie net for each gate, and for each net read at most one spare
-# buffer with its own net and tie net: 48 + 20 + 7 + 48 + 2 x 20 = 163. The router may move as
-# many neighbours aside, so at most 326 nets are rerouted.
+# Bounds written from the cut before the run (eco/negative_gate_cut.tcl): 5 spare gates, each
+# with a new output net; 5 existing nets that they read or whose loads move (the gate's enable E,
+# a = rst_n & head[23], E's inputs w1 and w2, and the count's enable u); at most one tie net for
+# each gate's inputs; and for each of the 3 nets read at their nearest copy (E, a, u) at most one
+# tap buffer with its own net and tie net. A metal-only fix adds, removes, moves and resizes
+# nothing. The nets that it touches are at most 5 + 5 + 5 + 2 x 3 = 21; the router may move as
+# many neighbours aside, so at most 42 nets are rerouted.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -139,4 +140,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 326
+max = 42
