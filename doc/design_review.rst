@@ -354,6 +354,34 @@ metal-only ECO") was reviewed before its work began.
        took 958 s on three jobs beside other runs.
      - CI time and split in the README
 
+Found in release 2.2's tries
+============================
+
+This case was not found by a review but by release 2.2's timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 27
+     - Release 2.2's metal fix was taken from a resynthesis of the patched RTL,
+       which rebuilt the unknown count's whole next state: 48 spare gates in
+       chains of 10 to 12 across about 120 um, and -357.8 ps of setup at SS on
+       ``unknown_count[5]`` with nine spare inputs over the slew limit (try 4).
+     - serious
+     - The change is cut by hand at the existing enables: the gate clock gate's
+       enable and the count's enable, found by query from named objects, with
+       five spare gates (``eco/negative_gate_cut.tcl``). The same sign-off probe
+       then reads +71.5 ps at the worst count bit.
+     - sign-off 11's ``slack`` and ``equiv`` on release 2.2 (run record
+       "Sign-off 11"), and ``make eco2-equivalence`` with its failing case
+       ``make eco2-equivalence-fails``
+
 Coverage of the findings
 ========================
 

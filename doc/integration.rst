@@ -387,29 +387,67 @@ inputs are tied to the group's tie-low cell until a fix takes them.
 A later metal fix on release 2.1 is made as release 2.2's was (``eco/eco2.mk``):
 
 #. Write the change as a patch to the sources, with a bench test that fails without
-   it, and synthesize the patched copy.
-#. Find the changed register inputs and the new logic behind them against release
-   2.1's routed netlist (``eco/netlist_diff.py``) with enough random patterns to
-   reach the change's condition, and map that logic onto the spare masters for depth
-   (``eco/spare_patch.py`` and the synthesis command in ``tools/``).
-#. On release 2.1's routed database, connect the nearest free spares, read each
-   released signal from its nearest copy, remove the wiring of the touched nets and
-   route them again with the fill in place (``eco/spare_eco.tcl``). The stage stops
-   if any cell of the base is added, removed, moved or resized.
+   it, and synthesize the patched copy for the proofs.
+#. Find the cut by hand in release 2.1's routed netlist: the smallest set of existing
+   nets at which the patched equations can be joined, such as a register's enable or a
+   clock gate's enable. Write it as a script that finds those nets by query, tracing
+   from named objects (registers and clock gates that keep their RTL names), and that
+   stops if the netlist around them is not as expected (``eco/negative_gate_cut.tcl``
+   for release 2.2). A change found by a resynthesis of the whole patched logic took
+   48 spare gates where the cut takes 5 (run record "Release 2.2: metal-only ECO,
+   tries").
+#. Place each gate beside the logic whose path it lengthens, and read a net that
+   arrives late at its own strong driver's wire rather than behind a new tap. On release
+   2.1's routed database the stage connects the nearest free spares, removes the
+   wiring of the touched nets and routes them again with the fill in place
+   (``eco/spare_eco.tcl``). It stops if any cell of the base is added, removed, moved
+   or resized, and writes the slack at SS of the sinks and watched pins before, at
+   global route and after routing, and the slews of the spares' pins.
+#. Prove the cut: the sign-off's ``equiv`` and ``rtl`` against the patched RTL, and
+   ``make eco2-equivalence``, which proves the patched synthesis against the patched
+   RTL and the final netlist against that synthesis, once with registers free and once
+   register by register with the spare flops tied low in a proof copy. The same
+   register-by-register proof on release 2.1's netlist must end with a counterexample
+   (``make eco2-equivalence-fails``).
 #. Sign off with a ``[frozen]`` table against release 2.1's final DEF that keeps
    ``base_layers``, ``clock_tree``, ``ports``, ``pins``, ``pin_order`` and
    ``outline``, and ``layers`` M8, V8 and M9, with goals of 0 cells added, removed,
-   moved and resized and a bound on the nets rerouted written from the patch. The
-   sign-off's ``equiv`` with the patch's synthesis and ``make eco2-equivalence``
-   prove the final netlist.
+   moved and resized and a bound on the nets rerouted written from the cut before the
+   run.
 
-Release 2.2's fix (the refused gate write) needs the unknown count's whole next state
-in spare gates, and misses setup by 357.8 ps at SS on the count at sign-off (run record
-"Release 2.2: metal-only ECO, tries"). It is not signed off, and the table above shows
-the spares that its last try took. On release 2.1 every endpoint of the scheduler, all but one
-of the output's and all but 53 of the front end's keep 100 ps of setup slack or more
-at SS for such a fix (run record "Release 2.1: spare-cell base", section Control
-units' slack).
+Release 2.2's fix (the refused gate write) is cut at the gate's clock-gate enable and
+at the unknown count's enable, with five spare gates in two groups and 14 nets
+rerouted. Its instances and nets are listed with the spare map above; the existing
+nets that it reads or whose loads it moves are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - driver in release 2.1
+     - role in the cut
+   * - ``_053000_``
+     - ``_102417_`` (OAI21)
+     - E, the gate clock gate's old enable, ``write11 | ~rst_n``; now read by
+       ``spare_18_inv_1``
+   * - ``net12833``, ``net3291``
+     - ``rebuffer17181``, ``rebuffer3291``
+     - E's inputs w1 and w2, ``write11 = ~(w1 | w2)``; now also read by
+       ``spare_21_nor2_0``
+   * - ``net3115``
+     - ``rebuffer3115``
+     - ``rst_n & head[23]``, the D input of the gate register's bit 23; now also read by
+       ``spare_18_aoi22_0`` and ``spare_21_aoi22_0``
+   * - ``net2947``
+     - ``rebuffer2947``
+     - the count's enable, low to count; its two loads in the count's logic now read
+       ``eco2_count_enable_n`` from ``spare_21_aoi22_0``
+
+The clock gate ``u_packet_unpacker.g_config[11].u_gate.u_icg`` takes its enable from
+``eco2_gate_enable``. On release 2.1
+every endpoint of the scheduler, all but one of the output's and all but 53 of the
+front end's keep 100 ps of setup slack or more at SS for a later fix (run record
+"Release 2.1: spare-cell base", section Control units' slack).
 
 Open items
 ==========
@@ -422,6 +460,5 @@ only at the worst bump phase of each rail that the estimate found with the power
 The timing models do not hold the shift mode, and no chip router has read the abstract
 yet.
 
-Release 2.1 has passed the sign-off's ``slack``, ``equiv`` and ``rtl`` checks on its
-first layout and ``slack`` on the adopted one, but its whole sign-off has not run.
-Release 2.2 misses setup and is not signed off.
+The README's Status section says which of releases 2.1 and 2.2 are signed off, by which
+sign-off and commit.

@@ -381,7 +381,7 @@ Release 2.2 refuses a configuration write of the gate (address 11) with data bit
 set: the packet is accepted and dropped, the gate keeps its value, and the unknown
 count adds one, saturating at 63 (Medora-TRF block specification, sections
 Configuration registers and Errors). It is a metal-only ECO on release 2.1's routed
-database, and it is not signed off: its setup misses by 357.8 ps at SS.
+database: five spare gates in groups 18 and 21, cut by hand at the existing enables.
 
 .. image:: ../runs/img/eco2_spares.png
    :width: 100%
@@ -394,29 +394,47 @@ Changes
   write of address 11 with bit 23 set, the gate's clock-gate enable is ``(write &
   ~head[23]) | ~rst_n``, and the count's increment is ``(is_unknown | refused) &
   ~&unknown_count``. The test fails on release 2.1's RTL (``make eco2-test-fails``).
-* The ECO stage (``eco/spare_eco.tcl``) finds the change from the patch's synthesis,
-  maps it onto the spare masters for depth, places each gate on the nearest free
-  spare, reads each released signal from its nearest copy, reroutes only the touched
-  nets with the fill in place, and fails if any cell of the base changed.
+* The cut (``eco/negative_gate_cut.tcl``) finds by query, from the gate's clock gate,
+  its register's bit 23 and the six count registers, the gate's enable E and its
+  inputs, ``rst_n & head[23]`` and the count's enable, and joins the patched
+  equations there: the clock gate takes ``E & ~(rst_n & head[23])``, and the count's
+  enable (low to count) takes ``u & ~(write11 & rst_n & head[23])``. The ECO stage
+  (``eco/spare_eco.tcl``) places each gate on the nearest free spare to its anchor,
+  reroutes only the touched nets with the fill in place, and fails if any cell of the
+  base changed.
+* ``make eco2-equivalence`` adds a proof register by register, on a proof copy whose
+  spare flops are tied low (``eco/tie_spare_flops.py``); on release 2.1's netlist it
+  ends with a counterexample (``make eco2-equivalence-fails``).
 
 Targets
 -------
 
 The frozen table holds release 2.1's base layers, clock tree, ports, pins, pin order
 and outline, and M8, V8 and M9. Cells added, removed, moved and resized must all be 0,
-and at most 326 nets may be rerouted, a bound derived from the patch before the run.
+and at most 42 nets may be rerouted, a bound derived from the cut before the run. Its
+own aims are setup met at SS with margin on the gate's enable and every count bit, no
+slew, capacitance or fanout violation, and proofs against the patched RTL.
+
+Results
+-------
+
+From the run record "Release 2.2: metal-only ECO, tries" (try 5, commit ``5e26cc7``,
+sign-off ``--only``): setup +71.5 ps at the worst count bit and +145.1 ps at the gate's
+enable at SS, against -357.8 ps at the count in try 4; the block's worst setup +35.2
+ps and hold +10.2 ps, both the base's; 0 cells added, removed, moved or resized and
+14 nets rerouted; no pin over the slew limit; ``equiv``, ``rtl`` and ``frozen`` pass,
+and the equivalence checker proves the final netlist in all three steps.
 
 Weak points
 -----------
 
-* Setup misses by 357.8 ps at SS on the unknown count, and nine spare inputs exceed
-  the slew limit by up to 2.4 ps (run record "Release 2.2: metal-only ECO, tries"). The patch's synthesis rebuilds the count's whole next
-  state, which takes 48 spare gates in chains of 10 to 12 across about 120 um.
-* The first plan (131,072 random patterns) missed five of the seven changed register
-  inputs, and only the sign-off's equivalence showed it. The stage now uses 524,288
-  patterns, and the proof stays the judge.
-* The equivalence checker proves the final netlist with registers free, since the
-  spare flops have no partner. On release 2.1's netlist, which lacks the change, that
-  proof ends undecided (exit 2) rather than with a counterexample.
-* The whole sign-off and the release bars have not run.
-
+* The cut depends on release 2.1's netlist around the named objects: E driven by an
+  OAI21 with the reset on its B input, the gate register's bit 23 with a synchronous
+  reset, and one enable into the count. The script stops if that changes, so a later
+  base needs its cut written again.
+* The proof register by register runs on a proof copy with the spare flops tied low;
+  the free-register step covers the netlist as routed. Both assume scan_en at 0.
+* ``w2``'s wire now reaches group 21: 212 ps of slew at ``spare_21_nor2_0/B``, the
+  largest on the spares' pins, against 320 ps.
+* Tries 1 to 4 took the change from the patch's synthesis and missed setup by up to
+  613.5 ps; they stay in the run record.

@@ -17,8 +17,8 @@ which a negative value written to a variance or noise register stores zero. Rele
 function at 998 ps in release 1.0's die, core and pins and a layout of its own
 (`speed/`). Release 2.1 (layout of commit `0e4dac0`, not yet signed off) is release
 2.0 with 41 spare-cell groups in its base layers (`spare/`). Release 2.2 (`eco/eco2.mk`)
-is a metal-only ECO on release 2.1 that refuses a negative gate write; it misses setup
-and is not signed off. What each release changed, its own targets and its weak points
+is a metal-only ECO on release 2.1 that refuses a negative gate write, cut by hand into
+five spare gates (commit `5e26cc7`); it is not yet signed off. What each release changed, its own targets and its weak points
 are given in the [release notes](doc/release_notes.rst).
 
 ## Targets and results
@@ -27,8 +27,9 @@ Release 2.1's figures are from its run record (`runs/spare_base.rst`, trial 4 of
 `0e4dac0`, with the sign-off's `slack` check alone and the project's own checks),
 release 2.0's from sign-off 10 (`runs/signoff_10.rst`) and release 1.1's from sign-off 7
 (`runs/eco1.rst`), which sign-offs 8 and 10 reproduce, unless a row names another run.
-Release 1.0's figures are in the release notes. Release 2.2 misses setup by 357.8 ps at sign-off
-(`runs/eco2.rst`) and has no column.
+Release 1.0's figures are in the release notes. Release 2.2's sign-off probe on `5e26cc7`
+reads setup +71.5 ps at its worst count bit and the block's +35.2 ps (`runs/eco2.rst`);
+it has no column until its whole sign-off.
 
 | target | specification | release 2.1 (trial 4, not signed off) | release 2.0 (sign-off 10, `6a2e64c`) | release 1.1 (sign-off 7, `0b0a99f`) |
 |---|---|---|---|---|
@@ -69,11 +70,12 @@ levels in two lanes, sign-off 11) has not run. What stands:
   its first layout and `slack` on the adopted one, and the four own checks on its routed
   layout, with every spare flop shifting. Its utilization, 55.65%, misses its own aim of
   55.6% by 0.05 points (`runs/spare_base.rst`).
-- Release 2.2's ECO keeps every cell of the base (the sign-off's `frozen` and `equiv`
-  pass), but it misses setup at SS by 357.8 ps on the unknown count after three tries
-  with spare cells alone, and nine spare inputs exceed the slew limit by up to 2.4 ps.
-  Both stand in `signoff/pending`, with their cause
-  (`runs/eco2.rst`), and release 2.2 is not signed off.
+- Release 2.2's ECO (commit `5e26cc7`) is cut by hand at the existing enables into
+  five spare gates and keeps every cell of the base. The sign-off's `frozen`, `equiv`,
+  `rtl`, `slack` and `electrical` pass on it with `--only` (setup +71.5 ps at the worst
+  count bit, 14 nets rerouted), and the equivalence checker proves the final netlist
+  (`runs/eco2.rst`). Its four tries from the patch's synthesis missed setup by up to
+  613.5 ps.
 - Releases 1.0 and 2.0 rebuild byte-identical with sign-off 10's hashes after the flow
   changes of release 2.1 (see the release notes).
 
