@@ -310,8 +310,8 @@ metal-only ECO") was reviewed before its work began.
      - ``make spare-ci`` runs the scan shift simulation through all 16 chains
        of release 2.1's stitched netlist, with the 41 spare flops in them, and
        ``spare-scan-fails``, which ties ``spare_07_sdfh_0``'s scan enable low
-       and must see chain 2 fail (it does: "15 passed, 1 failed"). The routed
-       netlist's run belongs to the whole sign-off, which has not run.
+       and must see chain 2 fail (it does: "15 passed, 1 failed"); on the routed
+       netlists of releases 2.1 and 2.2, 16 of 16 chains shift in sign-off 11.
    * - 24
      - The refusal written as address decode and bit 23 counts without
        acceptance (a stalled write counts each cycle, an idle head counts to
@@ -328,8 +328,8 @@ metal-only ECO") was reviewed before its work began.
        count of 63 beside unknown packets, writes of +, - and + back to back, a
        reset with the head slot's bit 23 set and a refused write in the first
        cycle after reset; it fails on release 2.1's RTL (``make
-       eco2-test-fails``). Its run on the ECO's final netlist belongs to the
-       whole sign-off, which has not run.
+       eco2-test-fails``), and passes on the final netlist in sign-off 11's
+       ``gatesim``.
    * - 25
      - Release 2.0's recovery step took paths down to 25 ps, a spare gate 25
        um from its load costs 60 to 90 ps at SS, and the recovery would also

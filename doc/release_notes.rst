@@ -36,15 +36,15 @@ one checkout and signs them off in two lanes side by side.
    * - 2.1
      - 1002 MHz (998 ps)
      - its own with 41 spare groups (``spare/``), in release 1.0's die, core and pins
-     - layout of ``0e4dac0``
-     - release 2.1's trials and their sign-off checks; the whole sign-off has not run
+     - ``5e26cc7`` (trial 4's layout, first of ``0e4dac0``)
+     - sign-off 11
    * - 2.2
      - 1002 MHz (998 ps)
      - release 2.1's layout with a metal-only ECO (``eco/eco2.mk``)
-     - not released
-     - release 2.2's ECO tries; setup missed, open in ``signoff/pending``
+     - ``5e26cc7``
+     - sign-off 11
 
-The measured figures of the three releases are given side by side, each with its
+The measured figures of the releases are given side by side, each with its
 run, in the table Targets and results of the `README <../README.md>`_. Runs are named
 here as in the run table (Runs), which gives the commit and the record of each.
 
@@ -359,7 +359,13 @@ From the run record "Release 2.1: spare-cell base" (trial 4, commit ``0e4dac0``)
 +35.2 ps and hold +10.2 ps in both modes at sign-off (``--only slack``), +18.1 ps at
 global route, SLVT 9.7%, utilization 55.65%, 41 groups of 55.0 um2 (0.59% of the
 cells), the farthest row point 22.9 um from a group, and timing models within 1.98 ps
-of the flat block. The whole sign-off has not run.
+of the flat block.
+
+Sign-off 11 (commit ``5e26cc7``, run record "Sign-off 11") built release 2.1 byte-identical
+with trial 4's layout and gave SIGNOFF PASS: setup +35.2 ps, hold +10.2 ps, 1.53% drop on
+VDD and 1.31% on VSS at 43.08 mW, coverage 99.8% and 99.3%, mutants 100%, and the
+rebuilt and frozen checks pass. The floorplan, clock, scan shift and reset checks pass
+on its layout.
 
 Weak points
 -----------
@@ -367,12 +373,10 @@ Weak points
 * Utilization is 55.65%, 0.05 points over the aim. The recovery's 2,000-cell chunks
   gave back less area on this placement; 250-cell chunks reached 55.60% but left a
   track-store input at +6.3 ps of hold (run record, trials 1 and 2).
-* Each group holds one NOR2. Release 2.2's patch needed 15 and took some 45 to 56 um
-  from their places.
+* Each group holds one NOR2. Release 2.2's resynthesized change (tries 1 to 4) needed 15
+  and took some 45 to 56 um from their places; the hand cut needs one.
 * 53 unpacker endpoints (product registers, reservation counts, ``push_first``) have
   less than 100 ps at SS, since they had less before the recovery.
-* The whole sign-off, the own checks on the routed layout and the release bars have
-  not run.
 
 Release 2.2
 ===========
@@ -424,6 +428,13 @@ enable at SS, against -357.8 ps at the count in try 4; the block's worst setup +
 ps and hold +10.2 ps, both the base's; 0 cells added, removed, moved or resized and
 14 nets rerouted; no pin over the slew limit; ``equiv``, ``rtl`` and ``frozen`` pass,
 and the equivalence checker proves the final netlist in all three steps.
+
+Sign-off 11 (commit ``5e26cc7``, run record "Sign-off 11") gave SIGNOFF PASS for release
+2.2 with the same figures: setup +71.5 ps at the worst count bit, +35.2 ps for the block,
+hold +10.2 ps, 0 cells changed and 14 nets rerouted against the bound of 42, the bench
+and the netlist simulations with ``negative_gate`` at seeds 1 and 2, 1.53% drop at 43.08
+mW, and the frozen table with ``base_layers`` passing. The floorplan, clock, scan shift
+and reset checks pass on its layout.
 
 Weak points
 -----------

@@ -303,3 +303,26 @@ built.
      - 16 router markers, as the base
      - 16,618 (no cell added)
      - eco2.rst
+   * - release 2.2 ECO try 5 (hand cut at the existing enables)
+     - ``5e26cc7``
+     - cut found by query and five spare gates on release 2.1's routed database;
+       sign-off ``frozen``, ``goals``, ``equiv``, ``rtl``, ``slack`` and ``electrical``
+     - +35.2 (the base's; the cut's worst +71.5)
+     - 0
+     - +10.2
+     - none left by the router
+     - 16 router markers, as the base
+     - 16,494 (sign-off's cell and macro area; no cell added)
+     - eco2.rst
+   * - sign-off 11 (releases 1.0, 1.1, 2.0, 2.1, 2.2)
+     - ``5e26cc7``
+     - ``make signoff`` from a clean checkout with an empty build folder: SIGNOFF PASS for
+       the five releases in one run, own checks pass on the five layouts; releases 1.0,
+       1.1 and 2.0 byte-identical with sign-off 10
+     - +35.2 (2.0: +35.0, 1.0: +32.3, 1.1: +30.0)
+     - 0
+     - +10.2 (2.0: +10.6, 1.0 and 1.1: +9.6)
+     - none left by the router
+     - 0
+     - 16,494 (2.1 and 2.2)
+     - signoff_11.rst

@@ -62,3 +62,45 @@ medora_trf_eco1,setup_slack_ns,0.029991
 medora_trf_eco1,synth_cells,57982
 medora_trf_eco1,timed_endpoints,45788
 medora_trf_eco1,wire_length_um,496789
+medora_trf_eco2,bench_cycles_per_cluster,8
+medora_trf_eco2,bench_virus_bank_busy,1
+medora_trf_eco2,bench_virus_from_ns,1151
+medora_trf_eco2,bench_virus_lanes_busy,0.9062
+medora_trf_eco2,bench_virus_store_writes_per_update,2
+medora_trf_eco2,bench_virus_to_ns,5143
+medora_trf_eco2,bench_workload_from_ns,3504
+medora_trf_eco2,bench_workload_to_ns,23464
+medora_trf_eco2,cell_area_um2,9167.79
+medora_trf_eco2,core_area_um2,29859.8
+medora_trf_eco2,die_area_um2,30797.6
+medora_trf_eco2,excepted_endpoints,4
+medora_trf_eco2,exceptions,8
+medora_trf_eco2,hold_slack_ns,0.010242
+medora_trf_eco2,max_delays_ns,0.1
+medora_trf_eco2,period_ns,0.998
+medora_trf_eco2,power_mw,43.0764
+medora_trf_eco2,setup_slack_ns,0.035177
+medora_trf_eco2,synth_cells,57521
+medora_trf_eco2,timed_endpoints,45870
+medora_trf_eco2,wire_length_um,499535
+medora_trf_spare,bench_cycles_per_cluster,8
+medora_trf_spare,bench_virus_bank_busy,1
+medora_trf_spare,bench_virus_from_ns,1151
+medora_trf_spare,bench_virus_lanes_busy,0.9062
+medora_trf_spare,bench_virus_store_writes_per_update,2
+medora_trf_spare,bench_virus_to_ns,5143
+medora_trf_spare,bench_workload_from_ns,3504
+medora_trf_spare,bench_workload_to_ns,23464
+medora_trf_spare,cell_area_um2,9167.79
+medora_trf_spare,core_area_um2,29859.8
+medora_trf_spare,die_area_um2,30797.6
+medora_trf_spare,excepted_endpoints,4
+medora_trf_spare,exceptions,8
+medora_trf_spare,hold_slack_ns,0.010236
+medora_trf_spare,max_delays_ns,0.1
+medora_trf_spare,period_ns,0.998
+medora_trf_spare,power_mw,43.075
+medora_trf_spare,setup_slack_ns,0.035177
+medora_trf_spare,synth_cells,58856
+medora_trf_spare,timed_endpoints,45870
+medora_trf_spare,wire_length_um,499326

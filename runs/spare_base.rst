@@ -164,7 +164,8 @@ those paths has less than 100 ps to spend.
 Not run
 =======
 
-The whole sign-off of release 2.1 has not run yet; only ``slack``, ``equiv`` and
-``rtl`` on the first layout and ``slack`` on trial 4. The unpacker's product
+This record read only ``slack``, ``equiv`` and ``rtl`` on the first layout and
+``slack`` on trial 4; the whole sign-off of trial 4's layout is sign-off 11 (run record
+"Sign-off 11"), which passes. The unpacker's product
 registers were not checked against their slack before the recovery, which no
 database keeps.

@@ -15,69 +15,57 @@ The block is released in five parts. Release 1.0 is commit `f74d725`. Release 1.
 which a negative value written to a variance or noise register stores zero. Release 2.0
 (commit `6a2e64c`) is the 1002 MHz speed grade of release 1.1, with the same
 function at 998 ps in release 1.0's die, core and pins and a layout of its own
-(`speed/`). Release 2.1 (layout of commit `0e4dac0`, not yet signed off) is release
-2.0 with 41 spare-cell groups in its base layers (`spare/`). Release 2.2 (`eco/eco2.mk`)
-is a metal-only ECO on release 2.1 that refuses a negative gate write, cut by hand into
-five spare gates (commit `5e26cc7`); it is not yet signed off. What each release changed, its own targets and its weak points
-are given in the [release notes](doc/release_notes.rst).
+(`speed/`). Release 2.1 is release 2.0 with 41 spare-cell groups in its base layers
+(`spare/`), and release 2.2 (`eco/eco2.mk`) is a metal-only ECO on release 2.1, cut by
+hand into five spare gates, that refuses a negative gate write. Both are commit `5e26cc7`,
+which sign-off 11 built and signed off. What each release changed, its own targets and
+its weak points are given in the [release notes](doc/release_notes.rst).
 
 ## Targets and results
 
-Release 2.1's figures are from its run record (`runs/spare_base.rst`, trial 4 of
-`0e4dac0`, with the sign-off's `slack` check alone and the project's own checks),
-release 2.0's from sign-off 10 (`runs/signoff_10.rst`) and release 1.1's from sign-off 7
-(`runs/eco1.rst`), which sign-offs 8 and 10 reproduce, unless a row names another run.
-Release 1.0's figures are in the release notes. Release 2.2's sign-off probe on `5e26cc7`
-reads setup +71.5 ps at its worst count bit and the block's +35.2 ps (`runs/eco2.rst`);
-it has no column until its whole sign-off.
+Every column is from sign-off 11 (`make signoff` from a clean checkout of `5e26cc7`,
+`runs/signoff_11.rst`), unless a row names another run. Releases 1.0, 1.1 and 2.0
+rebuilt byte-identical with sign-off 10 and read the same figures; release 1.0's are in
+the release notes.
 
-| target | specification | release 2.1 (trial 4, not signed off) | release 2.0 (sign-off 10, `6a2e64c`) | release 1.1 (sign-off 7, `0b0a99f`) |
-|---|---|---|---|---|
-| clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 962 MHz (1039 ps); releases 2.x 1002 MHz (998 ps) | +35.2 ps worst setup slack (the `rst_n` bound, `--only slack`) | +35.0 ps (the `rst_n` bound); +38.9 ps on the worst clocked path, lane 0's `b` to `product_sum` (`runs/speed_hold.rst`) | +30.0 ps (interpolator, `stage1_fraction_z` to `z_point`) |
-| hold at FF, 8 ps uncertainty | met | +10.2 ps in both modes (`--only slack`) | +10.6 ps in both modes | +9.6 ps |
-| port budgets, slew, capacitance, fanout | within limits | port budgets pass; electrical not run | all pass in both modes | all pass |
-| size | about 50,000 cells, LANES 4 to 8 | release 2.0's synthesis and 492 spare cells; size check not run | 58,856 cells in synthesis, 58,766 in the final netlist (size check's ceiling 150,000) | 57,982 in the patch's synthesis; 119 added and 2 removed in the layout |
-| outline, fixed at RTL freeze | 4:1 at 53%, die 30,797.0 to 30,798.5 um2 | release 1.0's die, core and pins (floorplan check); 55.65% routed; frozen check not run | release 1.0's die, core, pins and M8 to M9 supply (frozen check: 0 changes); 55.38% routed | unchanged (die 30,797.6 um2); 55.7% routed |
-| spare cells (release 2.1 on) | groups within 25 um of every row point, at most 0.7% of the cells | 41 groups of 12 cells, 55.0 um2 (0.59%), farthest row point 22.9 um (floorplan check) | none | none |
-| SLVT share | at most 35% of cells | 9.7% (own check) | 11.8% (own check) | 10.3% |
-| clock skew and insertion delay (own check) | skew at most 80 ps | 59.0 ps skew, 355.4 ps mean insertion at SS; 50.1 ps and 265.2 ps at TT | 52.5 ps skew, 361.6 ps mean insertion at SS; 43.5 ps and 270.5 ps at TT | 43.3 ps, 362.9 ps at SS; 34.7 ps and 271.3 ps at TT |
-| throughput | one cluster every 8 cycles (four lanes) | release 2.0's sources | 8.000 cycles per cluster (125 M clusters/s) | 8.000 (120 M clusters/s) |
-| refit loop | at most 40 cycles | release 2.0's sources | 31 cycles (RTL assertion on every update) | 31 cycles |
-| power at the virus's window, TT | recorded | not run | 42.87 mW, of which 23.25 mW SRAMs | 41.65 mW, of which 22.4 mW SRAMs |
-| static IR drop, worst bump phase, virus power | 2.4% (3% at 1.25 times) | not run | 1.52% VDD, 1.30% VSS; hot spot at the west end, by the clock root | 1.52% VDD, 1.29% VSS |
-| signals on M1 to M7, power on M8 and M9 | as stated | M2 to M7 signals (floorplan check) | M2 to M7 signals; M8 and M9 as release 1.0's (abstract byte-identical) | M2 to M7 signals, M8 and M9 supply |
-| DRC, LVS, routing | clean | not run | 0 violations beyond a stock block's, LVS and routing pass | the same |
-| scan shift and reset (own checks) | every chain shifts; no control output unknown after reset | 16 of 16 chains with the 41 spare flops; no unknown output, RTL and routed netlist | 16 of 16 chains; no unknown output, RTL and routed netlist | the same |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | release 2.0's bench | 99.8% and 99.3%; 100% and 100% | the same |
-| equivalence | final netlist equal to the RTL | sign-off's equiv and rtl pass on the first layout | sign-off's equiv and rtl pass; the equivalence checker on the stitched netlist in CI | sign-off's equiv and rtl pass; the equivalence checker in two steps (`make eco-equivalence`) |
-| ECO bounds (own goals) | from the patch's synthesis | not applicable | not applicable | cells added 119 (at most 298), removed 2 (at most 2), moved 0 (at most 0), nets rerouted 398 (at most 744) |
-| hand-off views | LEF, Liberty at SS, TT and FF equal to the ones rebuilt | LEF byte-identical with release 1.0's; models within 1.98 ps of the flat block (`make spare-liberty-check`); rebuilt check not run | rebuilt check passes, LEF held against release 1.0's; models within 1.98 ps of the flat block (`make grade-liberty-check`) | rebuilt check passes; within 1.62 ps (`make eco-liberty-check`) |
+| target | specification | release 2.2 | release 2.1 | release 2.0 | release 1.1 |
+|---|---|---|---|---|---|
+| clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 962 MHz (1039 ps); releases 2.x 1002 MHz (998 ps) | +35.2 ps (the `rst_n` bound); the cut's worst path +71.5 ps (`unknown_count[4]`) | +35.2 ps (the `rst_n` bound) | +35.0 ps (the `rst_n` bound) | +30.0 ps |
+| hold at FF, 8 ps uncertainty | met | +10.2 ps in both modes | +10.2 ps | +10.6 ps | +9.6 ps |
+| port budgets, slew, capacitance, fanout | within limits | all pass in both modes | all pass | all pass | all pass |
+| size | about 50,000 cells, LANES 4 to 8 | 57,444 (size check, buffers and ties aside; ceiling 150,000) | 58,766 | 58,766 | 57,894 |
+| outline, fixed at RTL freeze | 4:1 at 53%, die 30,797.0 to 30,798.5 um2 | release 2.1's cells, tree, pins and M8 to M9 (frozen with `base_layers`: 0 changes); 55.65% | release 1.0's die, core, pins and M8 to M9 (0 changes); 55.65% routed | the same; 55.38% | unchanged; 55.65% |
+| spare cells (release 2.1 on) | groups within 25 um of every row point, at most 0.7% of the cells | 41 groups, 5 spares taken | 41 groups of 12 cells, 55.0 um2 (0.59%), farthest row point 22.9 um | none | none |
+| SLVT share | at most 35% of cells | 9.7% (own check) | 9.7% | 11.8% | 10.3% |
+| clock skew and insertion delay (own check) | skew at most 80 ps | 59.0 ps, 355.5 ps mean at SS | 59.0 ps, 355.4 ps | 52.5 ps, 361.6 ps | 43.3 ps, 362.9 ps |
+| throughput | one cluster every 8 cycles (four lanes) | 8 cycles per cluster (125 M clusters/s) | 8 | 8 | 8 (120 M clusters/s) |
+| power at the virus's window, TT | recorded | 43.08 mW, of which 23.26 mW SRAMs | 43.08 mW | 42.87 mW | 41.65 mW |
+| static IR drop, worst bump phase, virus power | 2.4% (3% at 1.25 times) | 1.53% VDD, 1.31% VSS | 1.53%, 1.31% | 1.52%, 1.30% | 1.52%, 1.29% |
+| signals on M1 to M7, power on M8 and M9 | as stated | M2 to M7 signals, M8 and M9 as release 1.0's | the same | the same | the same |
+| DRC, LVS, routing | clean | pass | pass | pass | pass |
+| scan shift and reset (own checks) | every chain shifts; no control output unknown after reset | 16 of 16 chains with the 41 spare flops; no unknown output | the same | 16 of 16; no unknown output | the same |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.8% and 99.3%; 100% and 100% | the same | the same | the same |
+| equivalence | final netlist equal to the RTL | sign-off's equiv and rtl pass; the equivalence checker in three steps (`make eco2-equivalence`) | equiv and rtl pass | equiv and rtl pass | equiv and rtl pass; `make eco-equivalence` |
+| ECO bounds (own goals) | from the patch, before the run | 0 cells added, removed, moved, resized; 14 nets rerouted (at most 42) | not applicable | not applicable | 119 added (at most 298), 2 removed (at most 2), 0 moved, 398 nets (at most 744) |
+| hand-off views | LEF, Liberty at SS, TT and FF equal to the ones rebuilt | rebuilt check passes; LEF byte-identical with release 1.0's; models within 1.98 ps (`make eco2-liberty-check`) | the same (`make spare-liberty-check`) | the same (`make grade-liberty-check`) | within 1.62 ps |
 
 The block is flat, so the sign-off times its one level with extracted parasitics in
 both modes, and no hierarchical timing applies.
 
 ## Status
 
-Releases 1.0, 1.1 and 2.0 are signed off. Sign-off 10 (`make signoff` from a clean
-checkout of `6a2e64c` with an empty build folder) gave SIGNOFF PASS for the three in one
-run, the project's floorplan, clock, scan shift and reset checks passed on the three
-layouts, and `make release` passed on its build.
+All five releases are signed off. Sign-off 11 (`make signoff` from a clean checkout of
+`5e26cc7` with an empty build folder, `runs/signoff_11.rst`) gave SIGNOFF PASS for
+releases 1.0, 1.1, 2.0, 2.1 and 2.2 in one run, the project's floorplan, clock, scan shift
+and reset checks passed on the five layouts, and `signoff/pending` is empty. Releases
+1.0, 1.1 and 2.0 rebuilt byte-identical with sign-off 10, and release 2.1 with the layout
+that its probes and the ECO read. The release bars of releases 2.1 and 2.2 are given in
+that record. Open:
 
-Releases 2.1 and 2.2 are not signed off. Their whole sign-off (`make signoff`, five
-levels in two lanes, sign-off 11) has not run. What stands:
-
-- Release 2.1 (layout of `0e4dac0`) passed the sign-off's `slack`, `equiv` and `rtl` on
-  its first layout and `slack` on the adopted one, and the four own checks on its routed
-  layout, with every spare flop shifting. Its utilization, 55.65%, misses its own aim of
-  55.6% by 0.05 points (`runs/spare_base.rst`).
-- Release 2.2's ECO (commit `5e26cc7`) is cut by hand at the existing enables into
-  five spare gates and keeps every cell of the base. The sign-off's `frozen`, `equiv`,
-  `rtl`, `slack` and `electrical` pass on it with `--only` (setup +71.5 ps at the worst
-  count bit, 14 nets rerouted), and the equivalence checker proves the final netlist
-  (`runs/eco2.rst`). Its four tries from the patch's synthesis missed setup by up to
-  613.5 ps.
-- Releases 1.0 and 2.0 rebuild byte-identical with sign-off 10's hashes after the flow
-  changes of release 2.1 (see the release notes).
+- Release 2.1's routed utilization, 55.65%, is 0.05 points over its own aim of 55.6%
+  (within the floorplan check's 53% plus or minus 3).
+- Release 2.2's cut is written for release 2.1's netlist; a later base needs its cut
+  written again (release notes).
 
 The figures of this README come from the runs and commits named in the table and in the
 CI section below.
@@ -166,5 +154,5 @@ testbench (`model/`, `tb/`), the constraints (`constraints/`), the flow scripts,
 and own checks (`flow/`), ECO 1 and ECO 2 (`eco/`), the speed grade (`speed/`), its
 spare-cell base (`spare/`), everything that names a tool (`tools/`), the sign-off
 configurations, locked limits and pending list (`signoff/`), the documents (`doc/`), the
-committed views (`views/`, with `views/release_1.1/`, `views/release_2.0/` and
-`views/release_2.1/`) and the run table with a record of each run (`runs/`).
+committed views (`views/`, with `views/release_1.1/`, `views/release_2.0/`,
+`views/release_2.1/` and `views/release_2.2/`) and the run table with a record of each run (`runs/`).
