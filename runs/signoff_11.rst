@@ -232,4 +232,16 @@ before this run.
 Release bars
 ============
 
-@BARS@
+``make release`` runs each level's sign-off again with ``--release``, in which an open
+item fails. The bars of releases 2.1 and 2.2 ran on this run's build folder after their
+levels, side by side, as the commands of ``make release-2.1`` and ``make release-2.2``
+(``signoff run signoff/medora_trf_spare.toml --release -j 7`` and the same for
+``signoff/medora_trf_eco2.toml``), since their prerequisites were built:
+
+::
+
+   release 2.1:  SIGNOFF PASS medora_trf_spare: 30 passed; not applicable: lock, antenna, levels, faults  (3,817 s)
+   release 2.2:  SIGNOFF PASS medora_trf_eco2: 30 passed; not applicable: lock, antenna, levels, faults  (3,948 s)
+
+Releases 1.0, 1.1 and 2.0 rebuilt byte-identical with sign-off 10, whose release bars
+passed on those layouts; they were not run again.

@@ -59,8 +59,8 @@ All five releases are signed off. Sign-off 11 (`make signoff` from a clean check
 releases 1.0, 1.1, 2.0, 2.1 and 2.2 in one run, the project's floorplan, clock, scan shift
 and reset checks passed on the five layouts, and `signoff/pending` is empty. Releases
 1.0, 1.1 and 2.0 rebuilt byte-identical with sign-off 10, and release 2.1 with the layout
-that its probes and the ECO read. The release bars of releases 2.1 and 2.2 are given in
-that record. Open:
+that its probes and the ECO read. The release bars of releases 2.1 and 2.2 (`make
+release-2.1 release-2.2`) pass on its build. Open:
 
 - Release 2.1's routed utilization, 55.65%, is 0.05 points over its own aim of 55.6%
   (within the floorplan check's 53% plus or minus 3).
