@@ -36,6 +36,7 @@ PIN_SOURCE ?=
 include flow/power.mk
 include flow/views.mk
 include tb/probes.mk
+include tb/registers.mk
 include tb/recip.mk
 include doc/integration.mk
 include eco/eco.mk
