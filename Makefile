@@ -43,6 +43,7 @@ include eco/eco.mk
 include speed/speed.mk
 include spare/spare.mk
 include eco/eco2.mk
+include lowpower/measure.mk
 
 SHELL := bash
 .SHELLFLAGS := -o pipefail -ec
