@@ -44,6 +44,7 @@ include speed/speed.mk
 include spare/spare.mk
 include eco/eco2.mk
 include lowpower/measure.mk
+include lowpower/lp.mk
 
 SHELL := bash
 .SHELLFLAGS := -o pipefail -ec
@@ -397,7 +398,7 @@ ci-signoff:
 # threads each, since a run's bench build takes four of its cores. Release 1.0's floorplan and
 # the grade's sources come first, since the grade keeps release 1.0's pins. Release 2.1 shares
 # release 2.0's sources and bench.
-CI_SHARES ?= sources=6 grade_sources=5 grade_mutants=5 eco_bench=3 eco2_bench=3 flow=2 grade_flow=2 spare_flow=2
+CI_SHARES ?= sources=6 grade_sources=5 grade_mutants=5 eco_bench=3 eco2_bench=3 lp_sources=5 lp_mutants=5 flow=2 grade_flow=2 spare_flow=2 lp_flow=2
 ci_threads = $(patsubst $(1)=%,%,$(filter $(1)=%,$(CI_SHARES)))
 
 # prints a part's results and leaves a failure in status: $(call ci_report,TITLE,LOG)
@@ -408,7 +409,7 @@ endef
 
 ci: power-views
 	@mkdir -p $(BUILD)/checks
-	@$(MAKE) --no-print-directory floorplan grade-source > $(BUILD)/checks/ci_start.log 2>&1 \
+	@$(MAKE) --no-print-directory floorplan grade-source lp-source > $(BUILD)/checks/ci_start.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/checks/ci_start.log; exit 1; }
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory eco-bench THREADS=$(call ci_threads,eco_bench) > $(BUILD)/checks/eco_bench.log 2>&1 & eco_bench=$$!; \
@@ -418,6 +419,9 @@ ci: power-views
 	$(MAKE) --no-print-directory grade-ci THREADS=$(call ci_threads,grade_flow) > $(BUILD)/checks/grade_flow.log 2>&1 & grade_flow=$$!; \
 	$(MAKE) --no-print-directory spare-ci THREADS=$(call ci_threads,spare_flow) > $(BUILD)/checks/spare_flow.log 2>&1 & spare_flow=$$!; \
 	$(MAKE) --no-print-directory eco2-ci THREADS=$(call ci_threads,eco2_bench) > $(BUILD)/checks/eco2_bench.log 2>&1 & eco2_bench=$$!; \
+	$(MAKE) --no-print-directory lp-bench THREADS=$(call ci_threads,lp_sources) > $(BUILD)/checks/lp_bench.log 2>&1 & lp_sources=$$!; \
+	$(MAKE) --no-print-directory lp-mutants THREADS=$(call ci_threads,lp_mutants) > $(BUILD)/checks/lp_mutants.log 2>&1 & lp_mutants=$$!; \
+	$(MAKE) --no-print-directory lp-ci THREADS=$(call ci_threads,lp_flow) > $(BUILD)/checks/lp_flow.log 2>&1 & lp_flow=$$!; \
 	status=0; \
 	{ $(MAKE) ci-flow check-floorplan-fails CHECK_STAGE=scan_stitch THREADS=$(call ci_threads,flow) && \
 	  $(MAKE) scan-shift scan-shift-fails reset-sim reset-sim-fails SIM_STAGE=scan_stitch THREADS=$(call ci_threads,flow) && \
@@ -432,6 +436,10 @@ ci: power-views
 	echo "release 2.1 flow: ended by $$(( $$(date +%s) - start )) s"; \
 	sed -n '/^flow checks\|^floorplan check\|^scan shift\|^reset\|^SIGNOFF\|^FAIL\|PASS  spare/p' $(BUILD)/checks/spare_flow.log | tail -n 40; \
 	grep -q '^spare ci: passed' $(BUILD)/checks/spare_flow.log || { tail -n 20 $(BUILD)/checks/spare_flow.log; status=1; }; \
+	wait $$lp_flow || status=1; \
+	echo "release 3.0 flow: ended by $$(( $$(date +%s) - start )) s"; \
+	sed -n '/^flow checks\|^floorplan check\|^scan shift\|^reset\|^SIGNOFF\|^FAIL\|PASS  spare/p' $(BUILD)/checks/lp_flow.log | tail -n 40; \
+	grep -q '^lp ci: passed' $(BUILD)/checks/lp_flow.log || { tail -n 20 $(BUILD)/checks/lp_flow.log; status=1; }; \
 	wait $$sources || status=1; \
 	echo "release 1.0 sign-off checks: ended by $$(( $$(date +%s) - start )) s"; \
 	$(call ci_report,release 1.0 sign-off checks,$(BUILD)/checks/ci_signoff.log); \
@@ -448,6 +456,12 @@ ci: power-views
 	echo "release 2.2 bench: ended by $$(( $$(date +%s) - start )) s"; \
 	$(call ci_report,release 2.2 bench,$(BUILD)/checks/eco2_bench.log); \
 	grep 'negative_gate: fails' $(BUILD)/checks/eco2_bench.log || { tail -n 20 $(BUILD)/checks/eco2_bench.log; status=1; }; \
+	wait $$lp_sources || status=1; \
+	echo "release 3.0 sign-off checks: ended by $$(( $$(date +%s) - start )) s"; \
+	$(call ci_report,release 3.0 sign-off checks,$(BUILD)/checks/lp_bench.log); \
+	wait $$lp_mutants || status=1; \
+	echo "release 3.0 mutants: ended by $$(( $$(date +%s) - start )) s"; \
+	$(call ci_report,release 3.0 mutants,$(BUILD)/checks/lp_mutants.log); \
 	test $$status -eq 0; \
 	echo "ci: passed"
 
