@@ -430,7 +430,7 @@ ci: power-views
 	echo "release 1.0 flow: $$(( $$(date +%s) - start )) s"; \
 	wait $$grade_flow || status=1; \
 	echo "release 2.0 flow: ended by $$(( $$(date +%s) - start )) s"; \
-	sed -n '/^flow checks\|^floorplan check\|^scan shift\|^reset\|^SIGNOFF\|^eqcheck\|PASS\|FAIL/p' $(BUILD)/checks/grade_flow.log | tail -n 40; \
+	sed -n '/^flow checks\|^floorplan check\|^scan shift\|^reset\|^SIGNOFF\|PASS\|FAIL/p' $(BUILD)/checks/grade_flow.log | tail -n 40; \
 	grep -q '^grade ci: passed' $(BUILD)/checks/grade_flow.log || { tail -n 20 $(BUILD)/checks/grade_flow.log; status=1; }; \
 	wait $$spare_flow || status=1; \
 	echo "release 2.1 flow: ended by $$(( $$(date +%s) - start )) s"; \

@@ -1028,6 +1028,46 @@ the reset synchronizer lies in one of 16 chains, stitched by placement and
 ending at the west edge. ASAP7's scan flip-flop has only an inverted output, so
 chains invert.
 
+Per-track clock gates
+---------------------
+
+From release 3.0 on, the per-track state of the pending queue, the unpacker and
+the scheduler is gated track by track. Each track has one gate in each of the
+three units, 192 gates in all, and each gate opens in the cycle in which its
+track's state can change and in every cycle of reset, since the registers
+behind it clear synchronously. A gate that is open in a cycle in which nothing
+changes is harmless, because the registers then load their own value, so an
+enable may be wider than the exact condition where that keeps it off a slow
+path. Like every other gate, each has its test enable on ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - registers of track t
+     - flops
+     - enable
+   * - ``u_pending_queue.g_track[t].u_track_gate``
+     - ``write_pointer[t]``, ``read_pointer[t]``, ``stored_count[t]``,
+       ``seed_slots[t]``
+     - 18
+     - a push, pop or store of track t, or reset
+   * - ``u_packet_unpacker.g_reserve[t].u_reserve_gate``
+     - ``reserved_count[t]``, ``open_tracks[t]``
+     - 5
+     - a seed or cluster packet of track t at the head (accepted or not), a pop
+       of track t, or reset
+   * - ``u_refit_scheduler.g_table[t].u_table_gate``
+     - ``busy[t]``, ``live[t]``, ``finished_tracks[t]``
+     - 3
+     - bit t of the issue, done, seed, free, complete or close mask, or reset
+
+The queue's head flags ``head_cluster[t]`` and ``head_seed[t]`` stay on the free
+clock, since they follow the track's state one cycle late and a gate for them
+would need an enable from the cycle before. The gates change no register's
+value in any cycle, so the function, the refit loop and the bank grant are
+those of release 2.2.
+
 Units
 =====
 
