@@ -493,13 +493,13 @@ define signoff_level
 	done
 endef
 
-# The five levels run in two lanes side by side, each lane on its own share of the cores: a
+# The six levels run in two lanes side by side, each lane on its own share of the cores: a
 # level's sign-off takes 15 GB or more at its peak, so three at once would not fit in memory.
 # Each lane prints its lines when it ends.
 SIGNOFF_LANE_THREADS ?= 7
 LANE = $(SIGNOFF_LANE_THREADS)
 
-signoff: $(BUILD)/final/$(TOP).gds eco-signoff-inputs grade-signoff-inputs spare-signoff-inputs eco2-signoff-inputs
+signoff: $(BUILD)/final/$(TOP).gds eco-signoff-inputs grade-signoff-inputs spare-signoff-inputs eco2-signoff-inputs lp-signoff-inputs
 	@mkdir -p $(BUILD)/checks
 	@( failed=0; \
 	  $(call signoff_level,release 1.0,$(SIGNOFF_CONFIG),$(SIGNOFF_OUT),$(BUILD)/checks,$(MAKE) --no-print-directory,,$(LANE)); \
@@ -509,6 +509,7 @@ signoff: $(BUILD)/final/$(TOP).gds eco-signoff-inputs grade-signoff-inputs spare
 	( failed=0; \
 	  $(call signoff_level,release 1.1 ($(ECO)),$(ECO_CONFIG),$(ECO_SIGNOFF_OUT),$(ECO_BUILD)/checks,$(ECO_MAKE),$(ECO)_,$(LANE)); \
 	  $(call signoff_level,release 2.1 ($(SPARE_NAME)),$(SPARE_CONFIG),$(SPARE_SIGNOFF_OUT),$(SPARE_BUILD)/checks,$(SPARE_MAKE),$(SPARE_NAME)_,$(LANE)); \
+	  $(call signoff_level,release 3.0 ($(LP_NAME)),$(LP_CONFIG),$(LP_SIGNOFF_OUT),$(LP_BUILD)/checks,$(LP_MAKE),$(LP_NAME)_,$(LANE)); \
 	  exit $$failed ) > $(BUILD)/checks/signoff_lane_2.log 2>&1 & second=$$!; \
 	failed=0; \
 	wait $$first || failed=1; \
@@ -529,7 +530,7 @@ SPARE_RELEASE_OUT ?= build/signoff/$(SPARE_NAME)_release
 ECO2_RELEASE_OUT ?= build/signoff/$(ECO2)_release
 # each level is a target of its own, so that make -j runs them side by side
 .PHONY: release-1.0 release-1.1 release-2.0 release-2.1 release-2.2
-release: release-1.0 release-1.1 release-2.0 release-2.1 release-2.2
+release: release-1.0 release-1.1 release-2.0 release-2.1 release-2.2 release-3.0
 
 release-1.0: $(BUILD)/final/$(TOP).gds power-views views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --release -j $(THREADS) --out $(RELEASE_OUT)

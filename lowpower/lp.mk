@@ -112,3 +112,25 @@ LP_POWER_RUN ?= $(LP_SIGNOFF_OUT)
 lp-measure:
 	@$(MAKE) --no-print-directory power-groups clock-tree-report hold-cell-report $(LP_MEASURE)
 	@$(MAKE) --no-print-directory power-groups $(LP_MEASURE) POWER_RUN=build/signoff/$(LP_NAME)_workload
+
+# setup slack at SS of the 192 per-track gates' enables on the base's routed database; each
+# must keep 100 ps against its own gate's clock arrival
+GATE_ENABLE_FLOOR := 100
+.PHONY: lp-gate-slack
+lp-gate-slack: $(LP_DESIGN) $(RELEASE_PINS)
+	@$(LP_MAKE) $(LP_BUILD)/eco/eco.odb
+	@mkdir -p $(LP_BUILD)/checks
+	@STAGE_DIR=$(LP_BUILD)/checks INPUT_DB=$(LP_BUILD)/eco/eco.odb FLOW_SDC=$(FLOW_SDC) GATE_ENABLE_FLOOR=$(GATE_ENABLE_FLOOR) \
+	  CLK_PERIOD_PS=$(GRADE_PERIOD_PS) GRADE_SETTINGS="$(LP_SETTINGS)" \
+	  $(PNR) lowpower/gate_enable_slack.tcl > $(LP_BUILD)/checks/gate_enable_slack.log 2>&1 \
+	  || { tail -n 20 $(LP_BUILD)/checks/gate_enable_slack.log; exit 1; }
+	@grep '^gate enable' $(LP_BUILD)/checks/gate_enable_slack.log
+	@! grep -q 'FAIL' $(LP_BUILD)/checks/gate_enable_slack.log
+
+# the check must fail where the floor lies above the worst enable's slack
+.PHONY: lp-gate-slack-fails
+lp-gate-slack-fails:
+	@if $(MAKE) --no-print-directory lp-gate-slack GATE_ENABLE_FLOOR=500 > $(LP_BUILD)/checks/gate_enable_fails.log 2>&1; then \
+	  echo "gate enable: passed with a floor of 500 ps"; exit 1; fi
+	@grep 'FAIL' $(LP_BUILD)/checks/gate_enable_slack.log
+	@echo "gate enable: fails with a floor of 500 ps, as it must"
