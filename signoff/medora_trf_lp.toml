@@ -91,10 +91,22 @@ sources.VDD = [["M9", 89.08, 41.08], ["M9", 89.08, 47.08], ["M9", 95.08, 41.08],
 sources.VSS = [["M9", 86.08, 38.08], ["M9", 86.08, 44.08], ["M9", 86.08, 50.08], ["M9", 92.08, 38.08], ["M9", 92.08, 44.08], ["M9", 92.08, 50.08], ["M9", 98.08, 38.08], ["M9", 98.08, 44.08], ["M9", 98.08, 50.08], ["M9", 188.08, 38.08], ["M9", 188.08, 44.08], ["M9", 188.08, 50.08], ["M9", 194.08, 38.08], ["M9", 194.08, 44.08], ["M9", 194.08, 50.08], ["M9", 200.08, 38.08], ["M9", 200.08, 44.08], ["M9", 200.08, 50.08], ["M9", 290.08, 38.08], ["M9", 290.08, 44.08], ["M9", 290.08, 50.08], ["M9", 296.08, 38.08], ["M9", 296.08, 44.08], ["M9", 296.08, 50.08]]
 
 # hand-off views: the abstract must be release 1.0's, supply pins included, so that the base
-# drops into the same slot
+# drops into the same slot; the timing models are its own (views/release_3.0)
 [[rebuilt]]
 committed = "views/medora_trf.lef"
 built = "build/medora_trf_lp/views/medora_trf.lef"
+
+[[rebuilt]]
+committed = "views/release_3.0/medora_trf_ss.lib"
+built = "build/medora_trf_lp/views/medora_trf_ss.lib"
+
+[[rebuilt]]
+committed = "views/release_3.0/medora_trf_tt.lib"
+built = "build/medora_trf_lp/views/medora_trf_tt.lib"
+
+[[rebuilt]]
+committed = "views/release_3.0/medora_trf_ff.lib"
+built = "build/medora_trf_lp/views/medora_trf_ff.lib"
 
 # the slot of release 1.0 in the chip: die, core, pins on the same edges in the same order,
 # and the supply straps and vias on M8 to M9, where the chip's grid joins the block
