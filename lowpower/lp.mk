@@ -134,3 +134,9 @@ lp-gate-slack-fails:
 	  echo "gate enable: passed with a floor of 500 ps"; exit 1; fi
 	@grep 'FAIL' $(LP_BUILD)/checks/gate_enable_slack.log
 	@echo "gate enable: fails with a floor of 500 ps, as it must"
+
+# the run record's picture of the base's routed layout, with the per-track gates marked
+.PHONY: lp-picture
+lp-picture: $(LP_DESIGN) $(RELEASE_PINS)
+	@$(LP_MAKE) $(LP_BUILD)/final/$(TOP).gds
+	$(PYTHON_EXE) lowpower/gate_picture.py $(LP_BUILD)/final/$(TOP).def runs/img/lp_routed.png
