@@ -382,6 +382,59 @@ This case was not found by a review but by release 2.2's timing.
        "Sign-off 11"), and ``make eco2-equivalence`` with its failing case
        ``make eco2-equivalence-fails``
 
+Review of the low-power base
+============================
+
+The plan for release 3.0 (the architecture's section "Low-power base") was
+reviewed before its work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 28
+     - The levers' aims added up to about 1.17 mW against the 1.58 mW asked, and
+       the largest pool, about 1,800 per-track flops clocked every cycle in the
+       pending queue, the unpacker and the scheduler, was not among them.
+     - serious
+     - Each track's state in the three units gets a clock gate of its own
+       (``lowpower/track_clock_gates.patch``, 192 gates over 1,664 flops), and
+       the aims were set again from release 2.2's measurement before the first
+       trial, 2.34 mW in all.
+     - run record "Release 3.0: power of release 2.2, before any change"
+       (``make register-groups``, ``make power-groups``, the closed-gate
+       evidence and the expected savings); the sign-off's ``power_mw`` goal on
+       release 3.0 (run record "Release 3.0: low-power base trials")
+   * - 29
+     - Operand isolation was a lever, but the lanes' operands are already held
+       when a lane has no product, and both the virus and the workload fill
+       every issue slot.
+     - serious
+     - Dropped. The workload's aim is the same 8% as the virus's, from the
+       gating and tree levers.
+     - ``make lp-workload-power`` against ``make eco2-workload-power`` (run
+       record "Release 3.0: low-power base trials")
+   * - 30
+     - An enable built from a register or one level of logic shuts out the
+       per-track enable, a six-bit compare and a valid bit.
+     - minor
+     - Each enable is timed to its own gate's clock arrival and must keep 100
+       ps of setup slack at SS.
+     - ``make lp-gate-slack``, which fails below 100 ps
+       (``lp-gate-slack-fails`` shows it), on release 3.0's routed database
+   * - 31
+     - The 23.26 mW called fixed SRAM power holds about 0.35 mW of read-bus
+       switching, which follows placement.
+     - minor
+     - The fixed part is the SRAMs' specified power, 22.915 mW, and the read
+       buses are a movable group of their own.
+     - the SRAM rows of ``make power-groups`` for releases 2.2 and 3.0
+
 Coverage of the findings
 ========================
 

@@ -370,6 +370,47 @@ VSS against 2.4%, with the hot spot at the west end beside the clock root, as in
 1.0. Sign-off 10 gives SIGNOFF PASS for release 2.0, with hold at +10.6 ps at FF and
 setup at +35.0 ps at SS in both modes.
 
+Release 3.0
+-----------
+
+Release 3.0 is the low-power base of the 1002 MHz part, with release 2.2's function. It
+drops into the same slot as releases 2.0 to 2.2: release 1.0's die, core, pins and M8
+and M9 straps, and a LEF byte-identical with ``views/medora_trf.lef``. Its timing models
+are in ``views/release_3.0/``. The package's bump phase holds, and the worst drop lies
+at the same place as in release 2.2.
+
+The supply of the processor is sized by the power virus. Each slice draws the figures
+below at TT (the sign-off's power analysis, with each SRAM at its specified power; the
+level's own sign-off run and ``make lp-workload-power`` on the layout of ``cc5ef5a``,
+against sign-off 11 and ``make eco2-workload-power`` for release 2.2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - release 2.2, one slice
+     - release 3.0, one slice
+     - release 2.2, 36 slices
+     - release 3.0, 36 slices
+   * - power virus
+     - 43.08 mW
+     - 40.78 mW
+     - 1,550.7 mW
+     - 1,468.0 mW
+   * - sustained workload
+     - 40.41 mW
+     - 38.21 mW
+     - 1,454.9 mW
+     - 1,375.5 mW
+   * - of the virus, SRAMs' specified power
+     - 22.92 mW
+     - 22.92 mW
+     - 824.9 mW
+     - 824.9 mW
+
+The static drop at the virus is 1.25% on VDD and 1.06% on VSS, against 1.53% and 1.31%
+for release 2.2.
+
 Spare cells and metal fixes
 ===========================
 

@@ -3,12 +3,14 @@ Medora-TRF release notes
 ========================
 
 Medora-TRF refits the tracks of one TPC sector as one flat ASAP7 block with 12 SRAM
-macros. It is released in five parts. Release 1.0 is the block at 962 MHz, release
+macros. It is released in six parts. Release 1.0 is the block at 962 MHz, release
 1.1 adds one functional ECO to release 1.0's routed layout, and release 2.0 is a
 1002 MHz speed grade of release 1.1 in release 1.0's die, core and pins. Release 2.1
 is the speed grade's production base, with spare cells in its base layers, and
-release 2.2 is a metal-only ECO on release 2.1. ``make signoff`` builds the five from
-one checkout and signs them off in two lanes side by side.
+release 2.2 is a metal-only ECO on release 2.1. Release 3.0 is the next production
+base of the 1002 MHz part, with release 2.2's function in its RTL and less power.
+``make signoff`` builds the six from one checkout and signs them off in two lanes side
+by side.
 
 .. list-table::
    :header-rows: 1
@@ -43,6 +45,13 @@ one checkout and signs them off in two lanes side by side.
      - release 2.1's layout with a metal-only ECO (``eco/eco2.mk``)
      - ``5e26cc7``
      - sign-off 11
+   * - 3.0
+     - 1002 MHz (998 ps)
+     - its own with release 2.1's spare groups and per-track clock gates
+       (``lowpower/``), in release 1.0's die, core and pins
+     - layout of ``cc5ef5a``
+     - the level's own sign-off run (run record "Release 3.0: low-power base
+       trials"); sign-off 12 is still to be run
 
 The measured figures of the releases are given side by side, each with its
 run, in the table Targets and results of the `README <../README.md>`_. Runs are named
@@ -449,3 +458,77 @@ Weak points
   largest on the spares' pins, against 320 ps.
 * Tries 1 to 4 took the change from the patch's synthesis and missed setup by up to
   613.5 ps; they stay in the run record.
+
+Release 3.0
+===========
+
+Release 3.0 is the low-power base of the 1002 MHz part: release 2.2's function at 998
+ps in release 1.0's slot, with release 2.1's spare groups, drawing less power in each
+of the 36 slices. Its sources are a copy of release 1.0's with the clamp patch, the
+negative gate patch and ``lowpower/track_clock_gates.patch`` applied in that order.
+
+.. image:: ../runs/img/lp_routed.png
+   :width: 100%
+
+Changes
+-------
+
+* Each track's state in the pending queue (pointers, count and seed flags, 18 flops),
+  the unpacker (reserved count and open bit, 5) and the scheduler (busy, live and
+  finished bits, 3) has a clock gate of its own, 192 gates over 1,664 flops
+  (Medora-TRF block specification, section Per-track clock gates). Each hunk of the
+  patch carries the register report line that is its reason. The function, the refit
+  loop and the bank grant are release 2.2's, and the bench is the locked one.
+* The clock tree aims at 50 ps of slew at the register pins with a skew bound of 40
+  ps, and the recovery downsizes in chunks of 100 cells (``lowpower/settings``).
+* ``make register-groups``, ``make power-groups``, ``make clock-tree-report`` and
+  ``make hold-cell-report`` measure a level's power by register group, group and
+  zone, and ``make lp-gate-slack`` times the new gates' enables.
+
+Targets
+-------
+
+The limits are the speed grade's and a goal on ``power_mw`` of at most 41.5 mW in the
+virus's window at TT. The frozen table holds release 1.0's ports, pins, pin order,
+outline and M8, V8 and M9. Its own aims: setup at SS with the grade's margins before
+routing, hold at FF of at least +9.6 ps, SLVT at most 35%, cell area no more than
+release 2.1's 9,167.8 um2 and routed utilization at most 55.65%, IR within the limit
+with the hot spot outside the lane band, skew within the own 80 ps, every new gate's
+enable at least 100 ps of setup slack at SS, the workload's cell power about 8% below
+release 2.2's, and 8.0 cycles per cluster.
+
+Results
+-------
+
+From the whole sign-off run of the level on the layout of ``cc5ef5a`` (``make
+lp-signoff``, run record "Release 3.0: low-power base trials"): ``power_mw`` 40.78 mW
+against the goal of 41.5 and release 2.2's 43.08, of which the SRAMs' specified power is
+22.92 mW; setup +31.7 ps at SS and hold +10.9 ps at FF in both modes; 1.25% drop on VDD
+and 1.06% on VSS at the worst bump phase, with the hot spot at x = 36 um beside the clock
+root, as in release 2.2; 30 checks pass and ``record`` fails only because the level has
+no row in ``runs/signoff.csv`` yet. The floorplan, clock, scan shift and reset checks
+pass (skew 62.8 ps at SS, SLVT 11.2%). The sustained workload draws 38.21 mW against
+40.41, and its cells 12.9% less than release 2.2's. The worst per-track gate enable keeps
++144.4 ps at SS. ``make lp-equivalence`` proves the final netlist equal to the patched
+RTL, and ``make lp-liberty-check`` passes all 12 comparisons at each corner.
+
+Weak points
+-----------
+
+* The cell area is 9,169.9 um2, 2.1 um2 over release 2.1's (routed utilization
+  55.66% against 55.65%). The 192 gates take 62 um2, and the tree of this netlist
+  has 56 ps of skew, which takes about 400 more hold cells than trial 3's.
+* The first mutant pass on release 3.0's RTL (trial 1) left two mutants alive, both in
+  the gating logic: a gate's test enable stuck at 1
+  (``u_pending_queue.g_track[41].u_track_gate``) and a gate's enable stuck at 1
+  (``g_track[40]``). A gate stuck open changes power, not function, so no test of the
+  outputs can see it; the pass of the adopted RTL drew other mutants and killed all.
+  The locked bench would need a test that checks each per-track gate closed while its
+  track is idle.
+* The queue's head flags (128 flops) stay ungated, as do the scheduler's seed
+  arbitration registers and the output's finished groups, whose gates open in 98 to
+  100% of cycles though their values change in under 1%.
+* The probe ``make issue-slots`` reads ``u_pending_queue.stored_count``, which release
+  3.0 has moved into each track's block; it runs on releases 1.0 to 2.2 only.
+* Sign-off 12, which builds all six levels from a clean checkout, has not been run.
+

@@ -326,3 +326,46 @@ built.
      - 0
      - 16,494 (2.1 and 2.2)
      - signoff_11.rst
+   * - release 2.2 power measurement (before release 3.0)
+     - ``fc969c9``
+     - power by group, zone and register group, clock tree and hold cells of sign-off
+       11's release 2.2, virus 43.08 mW and workload 40.41 mW
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - 16,494 (release 2.2)
+     - lowpower_measure.rst
+   * - release 3.0 trial 1 (per-track clock gates)
+     - ``ae41c00``
+     - final database; sign-off ``power``, ``ir``, ``slack``, ``placement``: 41.13 mW
+     - +32.9
+     - 0
+     - +10.1
+     - none left by the router
+     - not run
+     - 16,520 (utilization 55.74%)
+     - lowpower_trials.rst
+   * - release 3.0 trials 2 and 3 (tree built for power)
+     - ``a14fac5``
+     - final database; trial 2 sign-off ``power``, ``ir``, ``slack``, ``clocks``: 40.87 mW;
+       trial 3 flow only
+     - +31.4 (trial 2)
+     - 0
+     - +10.4 (trial 2)
+     - none left by the router
+     - not run
+     - 16,506 (trial 2), 16,488 (trial 3)
+     - lowpower_trials.rst
+   * - release 3.0 trials 4 to 6 (registers per track block, recovery chunks)
+     - ``cc5ef5a``
+     - final database; trial 6 adopted; whole run of the level: 30 checks pass,
+       ``record`` has no row yet; own checks pass; 40.78 mW
+     - +31.7
+     - 0
+     - +10.9
+     - none left by the router
+     - 0
+     - 16,496 (utilization 55.66%)
+     - lowpower_trials.rst

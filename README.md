@@ -10,7 +10,7 @@ macros, a 4:1 strip that lies under one bump row.
 
 ![routed layout of release 1.0, sign-off 6](runs/img/routed.png)
 
-The block is released in five parts. Release 1.0 is commit `f74d725`. Release 1.1
+The block is released in six parts. Release 1.0 is commit `f74d725`. Release 1.1
 (commit `0b0a99f`) is release 1.0's routed layout with one functional ECO (`eco/`), in
 which a negative value written to a variance or noise register stores zero. Release 2.0
 (commit `6a2e64c`) is the 1002 MHz speed grade of release 1.1, with the same
@@ -18,50 +18,65 @@ function at 998 ps in release 1.0's die, core and pins and a layout of its own
 (`speed/`). Release 2.1 is release 2.0 with 41 spare-cell groups in its base layers
 (`spare/`), and release 2.2 (`eco/eco2.mk`) is a metal-only ECO on release 2.1, cut by
 hand into five spare gates, that refuses a negative gate write. Both are commit `5e26cc7`,
-which sign-off 11 built and signed off. What each release changed, its own targets and
-its weak points are given in the [release notes](doc/release_notes.rst).
+which sign-off 11 built and signed off. Release 3.0 (`lowpower/`) is the next production
+base of the 1002 MHz part: release 2.2's function in its RTL, with a clock gate for each
+track's state, in a layout of its own that draws 40.78 mW under the power virus against
+43.08 mW. Its layout is that of commit `cc5ef5a`; sign-off 12, which is to sign off all
+six, has not been run. What each release changed, its own targets and its weak points
+are given in the [release notes](doc/release_notes.rst).
 
 ## Targets and results
 
-Every column is from sign-off 11 (`make signoff` from a clean checkout of `5e26cc7`,
-`runs/signoff_11.rst`), unless a row names another run. Releases 1.0, 1.1 and 2.0
+Every column but release 3.0's is from sign-off 11 (`make signoff` from a clean checkout
+of `5e26cc7`, `runs/signoff_11.rst`), unless a row names another run. Release 3.0's
+column is from the level's own whole sign-off run on the layout of `cc5ef5a` (`make
+lp-signoff`, `runs/lowpower_trials.rst`). Releases 1.0, 1.1 and 2.0
 rebuilt byte-identical with sign-off 10 and read the same figures; release 1.0's are in
 the release notes.
 
-| target | specification | release 2.2 | release 2.1 | release 2.0 | release 1.1 |
-|---|---|---|---|---|---|
-| clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 962 MHz (1039 ps); releases 2.x 1002 MHz (998 ps) | +35.2 ps (the `rst_n` bound); the cut's worst path +71.5 ps (`unknown_count[4]`) | +35.2 ps (the `rst_n` bound) | +35.0 ps (the `rst_n` bound) | +30.0 ps |
-| hold at FF, 8 ps uncertainty | met | +10.2 ps in both modes | +10.2 ps | +10.6 ps | +9.6 ps |
-| port budgets, slew, capacitance, fanout | within limits | all pass in both modes | all pass | all pass | all pass |
-| size | about 50,000 cells, LANES 4 to 8 | 57,444 (size check, buffers and ties aside; ceiling 150,000) | 58,766 | 58,766 | 57,894 |
-| outline, fixed at RTL freeze | 4:1 at 53%, die 30,797.0 to 30,798.5 um2 | release 2.1's cells, tree, pins and M8 to M9 (frozen with `base_layers`: 0 changes); 55.65% | release 1.0's die, core, pins and M8 to M9 (0 changes); 55.65% routed | the same; 55.38% | unchanged; 55.65% |
-| spare cells (release 2.1 on) | groups within 25 um of every row point, at most 0.7% of the cells | 41 groups, 5 spares taken | 41 groups of 12 cells, 55.0 um2 (0.59%), farthest row point 22.9 um | none | none |
-| SLVT share | at most 35% of cells | 9.7% (own check) | 9.7% | 11.8% | 10.3% |
-| clock skew and insertion delay (own check) | skew at most 80 ps | 59.0 ps, 355.5 ps mean at SS | 59.0 ps, 355.4 ps | 52.5 ps, 361.6 ps | 43.3 ps, 362.9 ps |
-| throughput | one cluster every 8 cycles (four lanes) | 8 cycles per cluster (125 M clusters/s) | 8 | 8 | 8 (120 M clusters/s) |
-| power at the virus's window, TT | recorded | 43.08 mW, of which 23.26 mW SRAMs | 43.08 mW | 42.87 mW | 41.65 mW |
-| static IR drop, worst bump phase, virus power | 2.4% (3% at 1.25 times) | 1.53% VDD, 1.31% VSS | 1.53%, 1.31% | 1.52%, 1.30% | 1.52%, 1.29% |
-| signals on M1 to M7, power on M8 and M9 | as stated | M2 to M7 signals, M8 and M9 as release 1.0's | the same | the same | the same |
-| DRC, LVS, routing | clean | pass | pass | pass | pass |
-| scan shift and reset (own checks) | every chain shifts; no control output unknown after reset | 16 of 16 chains with the 41 spare flops; no unknown output | the same | 16 of 16; no unknown output | the same |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.8% and 99.3%; 100% and 100% | the same | the same | the same |
-| equivalence | final netlist equal to the RTL | sign-off's equiv and rtl pass; the equivalence checker in three steps (`make eco2-equivalence`) | equiv and rtl pass | equiv and rtl pass | equiv and rtl pass; `make eco-equivalence` |
-| ECO bounds (own goals) | from the patch, before the run | 0 cells added, removed, moved, resized; 14 nets rerouted (at most 42) | not applicable | not applicable | 119 added (at most 298), 2 removed (at most 2), 0 moved, 398 nets (at most 744) |
-| hand-off views | LEF, Liberty at SS, TT and FF equal to the ones rebuilt | rebuilt check passes; LEF byte-identical with release 1.0's; models within 1.98 ps (`make eco2-liberty-check`) | the same (`make spare-liberty-check`) | the same (`make grade-liberty-check`) | within 1.62 ps |
+| target | specification | release 3.0 | release 2.2 | release 2.1 | release 2.0 | release 1.1 |
+|---|---|---|---|---|---|---|
+| clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 962 MHz (1039 ps); releases 2.x and 3.0 1002 MHz (998 ps) | +31.7 ps (the `rst_n` bound) | +35.2 ps (the `rst_n` bound); the cut's worst path +71.5 ps (`unknown_count[4]`) | +35.2 ps (the `rst_n` bound) | +35.0 ps (the `rst_n` bound) | +30.0 ps |
+| hold at FF, 8 ps uncertainty | met | +10.9 ps in both modes | +10.2 ps in both modes | +10.2 ps | +10.6 ps | +9.6 ps |
+| port budgets, slew, capacitance, fanout | within limits | all pass in both modes | all pass in both modes | all pass | all pass | all pass |
+| size | about 50,000 cells, LANES 4 to 8 | 57,861 (size check) | 57,444 (size check, buffers and ties aside; ceiling 150,000) | 58,766 | 58,766 | 57,894 |
+| outline, fixed at RTL freeze | 4:1 at 53%, die 30,797.0 to 30,798.5 um2 | release 1.0's die, core, pins and M8 to M9 (0 changes); 55.66% routed, 0.01 over its own aim of 55.65% | release 2.1's cells, tree, pins and M8 to M9 (frozen with `base_layers`: 0 changes); 55.65% | release 1.0's die, core, pins and M8 to M9 (0 changes); 55.65% routed | the same; 55.38% | unchanged; 55.65% |
+| spare cells (release 2.1 on) | groups within 25 um of every row point, at most 0.7% of the cells | release 2.1's 41 groups (floorplan check passes) | 41 groups, 5 spares taken | 41 groups of 12 cells, 55.0 um2 (0.59%), farthest row point 22.9 um | none | none |
+| SLVT share | at most 35% of cells | 11.2% | 9.7% (own check) | 9.7% | 11.8% | 10.3% |
+| clock skew and insertion delay (own check) | skew at most 80 ps | 62.8 ps, 369.8 ps mean at SS | 59.0 ps, 355.5 ps mean at SS | 59.0 ps, 355.4 ps | 52.5 ps, 361.6 ps | 43.3 ps, 362.9 ps |
+| throughput | one cluster every 8 cycles (four lanes) | 8 | 8 cycles per cluster (125 M clusters/s) | 8 | 8 | 8 (120 M clusters/s) |
+| power at the virus's window, TT | recorded; release 3.0 at most 41.5 mW | 40.78 mW (23.26 mW SRAMs); workload's cells 12.9% below release 2.2's | 43.08 mW, of which 23.26 mW SRAMs | 43.08 mW | 42.87 mW | 41.65 mW |
+| static IR drop, worst bump phase, virus power | 2.4% (3% at 1.25 times) | 1.25% VDD, 1.06% VSS | 1.53% VDD, 1.31% VSS | 1.53%, 1.31% | 1.52%, 1.30% | 1.52%, 1.29% |
+| signals on M1 to M7, power on M8 and M9 | as stated | the same | M2 to M7 signals, M8 and M9 as release 1.0's | the same | the same | the same |
+| DRC, LVS, routing | clean | pass | pass | pass | pass | pass |
+| scan shift and reset (own checks) | every chain shifts; no control output unknown after reset | 16 of 16 chains with the 41 spare flops; no unknown output | 16 of 16 chains with the 41 spare flops; no unknown output | the same | 16 of 16; no unknown output | the same |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.8% and 99.3%; 100% and 100% | 99.8% and 99.3%; 100% and 100% | the same | the same | the same |
+| equivalence | final netlist equal to the RTL | equiv and rtl pass; `make lp-equivalence` | sign-off's equiv and rtl pass; the equivalence checker in three steps (`make eco2-equivalence`) | equiv and rtl pass | equiv and rtl pass | equiv and rtl pass; `make eco-equivalence` |
+| ECO bounds (own goals) | from the patch, before the run | not applicable | 0 cells added, removed, moved, resized; 14 nets rerouted (at most 42) | not applicable | not applicable | 119 added (at most 298), 2 removed (at most 2), 0 moved, 398 nets (at most 744) |
+| hand-off views | LEF, Liberty at SS, TT and FF equal to the ones rebuilt | rebuilt check passes; LEF byte-identical with release 1.0's; models within 2.36 ps (`make lp-liberty-check`) | rebuilt check passes; LEF byte-identical with release 1.0's; models within 1.98 ps (`make eco2-liberty-check`) | the same (`make spare-liberty-check`) | the same (`make grade-liberty-check`) | within 1.62 ps |
 
 The block is flat, so the sign-off times its one level with extracted parasitics in
 both modes, and no hierarchical timing applies.
 
 ## Status
 
-All five releases are signed off. Sign-off 11 (`make signoff` from a clean checkout of
+Releases 1.0 to 2.2 are signed off. Sign-off 11 (`make signoff` from a clean checkout of
 `5e26cc7` with an empty build folder, `runs/signoff_11.rst`) gave SIGNOFF PASS for
 releases 1.0, 1.1, 2.0, 2.1 and 2.2 in one run, the project's floorplan, clock, scan shift
-and reset checks passed on the five layouts, and `signoff/pending` is empty. Releases
-1.0, 1.1 and 2.0 rebuilt byte-identical with sign-off 10, and release 2.1 with the layout
-that its probes and the ECO read. The release bars of releases 2.1 and 2.2 (`make
-release-2.1 release-2.2`) pass on its build. Open:
+and reset checks passed on the five layouts, and the release bars of releases 2.1 and
+2.2 pass on its build.
 
+Release 3.0 is not signed off. The whole sign-off run of its level alone on the layout of
+`cc5ef5a` passed 30 checks, `power_mw` among them at 40.78 mW against the goal of 41.5,
+and failed `record` only, because `runs/signoff.csv` has no row for the level yet; the
+four own checks pass on its layout. Sign-off 12 (`make signoff SIGNOFF_ARGS=--record`
+over six levels, about four hours) and release 3.0's release bars (`make release-3.0`)
+have not been run, so it is not yet shown that releases 1.0 to 2.2 still rebuild with
+sign-off 11's hashes from this checkout, nor that release 3.0 passes in one run with
+them. `signoff/pending` is empty. Open:
+
+- Release 3.0's cell area, 9,169.9 um2, is 2.1 um2 over release 2.1's, and its routed
+  utilization 55.66% is 0.01 points over its own aim of 55.65%.
 - Release 2.1's routed utilization, 55.65%, is 0.05 points over its own aim of 55.6%
   (within the floorplan check's 53% plus or minus 3).
 - Release 2.2's cut is written for release 2.1's netlist; a later base needs its cut
@@ -123,25 +138,31 @@ both modes and then the project's own checks on that layout: floorplan, utilizat
 Vt mix, skew and insertion delay, and the scan shift and reset simulations of the
 routed netlist. It does the same for release 1.1 (`make eco`, into
 `build/medora_trf_eco1/`), the speed grade (`make grade`, into `build/medora_trf_1002/`),
-release 2.1 (`make spare-base`, into `build/medora_trf_spare/`) and release 2.2 (`make
-eco2`, into `build/medora_trf_eco2/`). The five levels run in two lanes side by side on
+release 2.1 (`make spare-base`, into `build/medora_trf_spare/`), release 2.2 (`make
+eco2`, into `build/medora_trf_eco2/`) and release 3.0 (`make lp`, into
+`build/medora_trf_lp/`). The six levels run in two lanes side by side on
 seven threads each (`SIGNOFF_LANE_THREADS`), since a level's sign-off peaks at 15 GB or
 more, and each verdict and own check is printed on a line of its own.
 
 `make views` builds the GDS, the LEF abstract, the Liberty models at SS, TT and FF, the
 SPEF, the netlists and the SDC into `build/medora_trf/views/`, and `make eco-views`,
-`make grade-views`, `make spare-views` and `make eco2-views` those of the other releases.
+`make grade-views`, `make spare-views`, `make eco2-views` and `make lp-views` those of the other releases.
 `make views-signoff` adds the power-virus activity and the IR report of the last sign-off
 ([views/README.rst](views/README.rst)). `make grade-STAGE` and `make spare-STAGE` run a
 stage or target in the speed grade's or release 2.1's folder (`make grade-liberty-check`,
 `make spare-control-slack`, `make spare-check-spare-fails`). `make release` runs the
-sign-off's release bars on the five builds.
+sign-off's release bars on the six builds.
 
 Release 1.1's own make targets are `make eco-test-fails` (the new bench test failing on
 release 1.0's RTL), `make eco-equivalence` (the ECO's final netlist against the patched
 RTL) and `make eco-liberty-check` (its timing models against its flat block). Release
 2.2's are `make eco2-test-fails`, `make eco2-equivalence` (with `make
-eco2-equivalence-fails`) and `make eco2-liberty-check`.
+eco2-equivalence-fails`) and `make eco2-liberty-check`. Release 3.0's are `make
+lp-equivalence`, `make lp-liberty-check`, `make lp-gate-slack` (with `make
+lp-gate-slack-fails`), `make lp-workload-power` and `make lp-measure`; `make
+register-groups` (with `make register-groups-fails`), `make power-groups` (with `make
+power-groups-fails`), `make clock-tree-report` and `make hold-cell-report` measure a
+level's power, as the run record of release 2.2's power shows.
 The own checks beside the sign-off each have a target that shows them failing on a bad
 input: `make liberty-check` compares the timing models with the flat block, `make
 issue-slots` counts the scheduler's issue slots and the map banks' cycles by cause, `make
@@ -152,7 +173,7 @@ integration-spares` renew the tables of the integration notes from a finished bu
 The repository holds the RTL (`rtl/`, top `medora_trf`), the reference model and
 testbench (`model/`, `tb/`), the constraints (`constraints/`), the flow scripts, settings
 and own checks (`flow/`), ECO 1 and ECO 2 (`eco/`), the speed grade (`speed/`), its
-spare-cell base (`spare/`), everything that names a tool (`tools/`), the sign-off
+spare-cell base (`spare/`), the low-power base (`lowpower/`), everything that names a tool (`tools/`), the sign-off
 configurations, locked limits and pending list (`signoff/`), the documents (`doc/`), the
 committed views (`views/`, with `views/release_1.1/`, `views/release_2.0/`,
-`views/release_2.1/` and `views/release_2.2/`) and the run table with a record of each run (`runs/`).
+`views/release_2.1/`, `views/release_2.2/` and `views/release_3.0/`) and the run table with a record of each run (`runs/`).
