@@ -516,8 +516,10 @@ Weak points
 -----------
 
 * The cell area is 9,169.9 um2, 2.1 um2 over release 2.1's (routed utilization
-  55.66% against 55.65%). The 192 gates take 62 um2, and the tree of this netlist
-  has 56 ps of skew, which takes about 400 more hold cells than trial 3's.
+  55.66% against 55.65%). The 192 gates take 62 um2, and this tree clocks one SRAM
+  43 ps before the earliest flop (293.3 ps at SS, ``clock_sram_buffer_8`` at level 7),
+  which takes about 400 more hold cells than trial 3. The SRAM clock hook-up of
+  ``flow/cts.tcl`` is shared with releases 1.0 to 2.2 and was not changed.
 * The first mutant pass on release 3.0's RTL (trial 1) left two mutants alive, both in
   the gating logic: a gate's test enable stuck at 1
   (``u_pending_queue.g_track[41].u_track_gate``) and a gate's enable stuck at 1

@@ -292,3 +292,27 @@ its mutants survived, both in the gating logic: the test enable of
 the function, so no check of the outputs can see it; they stay listed here and in
 the release notes. The locked bench would need a test that sees each per-track
 gate closed while its track is idle.
+
+Clock tree and hold cells
+=========================
+
+The clock tree report of the adopted layout (``make lp-measure``) shows where the
+extra hold cells come from. The flops' insertion runs from 336.5 to 399.6 ps at
+SS (skew 63.1 ps), but the SRAMs' clock pins from 293.3 ps: the flow hangs each
+SRAM on the net above its nearest leaf buffer, and with this tree
+``clock_sram_buffer_8`` sits at level 7, where release 2.2's SRAMs start at 343.6
+ps. An SRAM clocked 43 ps before the earliest flop needs hold cells on every input
+that a flop drives, and the map zone, where eight of the SRAMs lie, holds 817 hold
+cells against 631 in trial 3. The SRAM clock hook-up is the flow's own script,
+shared with releases 1.0 to 2.2, and was left unchanged here.
+
+Not run
+=======
+
+Trials 2 to 6 were not run through ``gatesim``, ``drc`` and the other layout
+checks of the sign-off; only the adopted layout was, in the whole run of the
+level. The hold-cell and read-bus levers were measured, not set: no setting tried
+moved hold cells out of the 1,580 to 2,040 range without costing more area in tree
+and repair buffers, and the read buses' 0.35 mW were left where placement put
+them. Sign-off 12, which builds all six levels from one checkout, has not been
+run.
