@@ -50,8 +50,8 @@ by side.
      - its own with release 2.1's spare groups and per-track clock gates
        (``lowpower/``), in release 1.0's die, core and pins
      - layout of ``cc5ef5a``
-     - the level's own sign-off run (run record "Release 3.0: low-power base
-       trials"); sign-off 12 is still to be run
+     - the level's own sign-off runs, SIGNOFF PASS (run record "Release 3.0:
+       low-power base trials"); sign-off 12 is still to be run
 
 The measured figures of the releases are given side by side, each with its
 run, in the table Targets and results of the `README <../README.md>`_. Runs are named
@@ -505,8 +505,8 @@ lp-signoff``, run record "Release 3.0: low-power base trials"): ``power_mw`` 40.
 against the goal of 41.5 and release 2.2's 43.08, of which the SRAMs' specified power is
 22.92 mW; setup +31.7 ps at SS and hold +10.9 ps at FF in both modes; 1.25% drop on VDD
 and 1.06% on VSS at the worst bump phase, with the hot spot at x = 36 um beside the clock
-root, as in release 2.2; 30 checks pass and ``record`` fails only because the level has
-no row in ``runs/signoff.csv`` yet. The floorplan, clock, scan shift and reset checks
+root, as in release 2.2. A second whole run with ``--record`` wrote the level's row of
+``runs/signoff.csv`` and gave SIGNOFF PASS with the same figures. The floorplan, clock, scan shift and reset checks
 pass (skew 62.8 ps at SS, SLVT 11.2%). The sustained workload draws 38.21 mW against
 40.41, and its cells 12.9% less than release 2.2's. The worst per-track gate enable keeps
 +144.4 ps at SS. ``make lp-equivalence`` proves the final netlist equal to the patched

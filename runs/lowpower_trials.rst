@@ -228,9 +228,15 @@ checks and failed one::
            error run: runs/signoff.csv has no row for medora_trf_lp: run once with --record, and commit it
    figures: ... cell_area_um2=9169.9 ... power_mw=40.777 period_ns=0.998 setup_slack_ns=0.031685 hold_slack_ns=0.010936
 
-The level has no row in ``runs/signoff.csv`` yet; sign-off 12, run with
-``--record``, writes it. The project's floorplan, clock, scan shift and reset
-checks pass on the layout.
+The level had no row in ``runs/signoff.csv`` yet. A second whole run on the same
+layout with ``--record`` (``make lp-signoff SIGNOFF_ARGS=--record``, 66 minutes)
+wrote it and gave the same figures::
+
+   N/A   record       21 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS medora_trf_lp: 30 passed; not applicable: antenna, levels, faults, record
+
+The project's floorplan, clock, scan shift and reset checks pass on the layout in
+both runs.
 
 .. list-table:: Release 3.0 against its aims
    :header-rows: 1
@@ -310,7 +316,7 @@ Not run
 =======
 
 Trials 2 to 6 were not run through ``gatesim``, ``drc`` and the other layout
-checks of the sign-off; only the adopted layout was, in the whole run of the
+checks of the sign-off; only the adopted layout was, in the whole runs of the
 level. The hold-cell and read-bus levers were measured, not set: no setting tried
 moved hold cells out of the 1,580 to 2,040 range without costing more area in tree
 and repair buffers, and the read buses' 0.35 mW were left where placement put

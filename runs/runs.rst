@@ -360,8 +360,8 @@ built.
      - lowpower_trials.rst
    * - release 3.0 trials 4 to 6 (registers per track block, recovery chunks)
      - ``cc5ef5a``
-     - final database; trial 6 adopted; whole run of the level: 30 checks pass,
-       ``record`` has no row yet; own checks pass; 40.78 mW
+     - final database; trial 6 adopted; whole runs of the level: 30 checks pass, then
+       SIGNOFF PASS with ``--record``; own checks pass; 40.78 mW
      - +31.7
      - 0
      - +10.9

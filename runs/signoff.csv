@@ -83,6 +83,27 @@ medora_trf_eco2,setup_slack_ns,0.035177
 medora_trf_eco2,synth_cells,57521
 medora_trf_eco2,timed_endpoints,45870
 medora_trf_eco2,wire_length_um,499535
+medora_trf_lp,bench_cycles_per_cluster,8
+medora_trf_lp,bench_virus_bank_busy,1
+medora_trf_lp,bench_virus_from_ns,1151
+medora_trf_lp,bench_virus_lanes_busy,0.9062
+medora_trf_lp,bench_virus_store_writes_per_update,2
+medora_trf_lp,bench_virus_to_ns,5143
+medora_trf_lp,bench_workload_from_ns,3504
+medora_trf_lp,bench_workload_to_ns,23464
+medora_trf_lp,cell_area_um2,9169.92
+medora_trf_lp,core_area_um2,29859.8
+medora_trf_lp,die_area_um2,30797.6
+medora_trf_lp,excepted_endpoints,4
+medora_trf_lp,exceptions,8
+medora_trf_lp,hold_slack_ns,0.010936
+medora_trf_lp,max_delays_ns,0.1
+medora_trf_lp,period_ns,0.998
+medora_trf_lp,power_mw,40.7774
+medora_trf_lp,setup_slack_ns,0.031685
+medora_trf_lp,synth_cells,57942
+medora_trf_lp,timed_endpoints,46254
+medora_trf_lp,wire_length_um,499519
 medora_trf_spare,bench_cycles_per_cluster,8
 medora_trf_spare,bench_virus_bank_busy,1
 medora_trf_spare,bench_virus_from_ns,1151

@@ -30,7 +30,7 @@ are given in the [release notes](doc/release_notes.rst).
 Every column but release 3.0's is from sign-off 11 (`make signoff` from a clean checkout
 of `5e26cc7`, `runs/signoff_11.rst`), unless a row names another run. Release 3.0's
 column is from the level's own whole sign-off run on the layout of `cc5ef5a` (`make
-lp-signoff`, `runs/lowpower_trials.rst`). Releases 1.0, 1.1 and 2.0
+lp-signoff`, SIGNOFF PASS, `runs/lowpower_trials.rst`). Releases 1.0, 1.1 and 2.0
 rebuilt byte-identical with sign-off 10 and read the same figures; release 1.0's are in
 the release notes.
 
@@ -66,10 +66,10 @@ releases 1.0, 1.1, 2.0, 2.1 and 2.2 in one run, the project's floorplan, clock, 
 and reset checks passed on the five layouts, and the release bars of releases 2.1 and
 2.2 pass on its build.
 
-Release 3.0 is not signed off. The whole sign-off run of its level alone on the layout of
-`cc5ef5a` passed 30 checks, `power_mw` among them at 40.78 mW against the goal of 41.5,
-and failed `record` only, because `runs/signoff.csv` has no row for the level yet; the
-four own checks pass on its layout. Sign-off 12 (`make signoff SIGNOFF_ARGS=--record`
+Release 3.0 is not yet signed off with the others. The whole sign-off of its level
+alone on the layout of `cc5ef5a` (`make lp-signoff SIGNOFF_ARGS=--record`, which wrote
+its row of `runs/signoff.csv`) gave SIGNOFF PASS with 30 checks, `power_mw` among them
+at 40.78 mW against the goal of 41.5, and the four own checks pass on its layout. Sign-off 12 (`make signoff SIGNOFF_ARGS=--record`
 over six levels, about four hours) and release 3.0's release bars (`make release-3.0`)
 have not been run, so it is not yet shown that releases 1.0 to 2.2 still rebuild with
 sign-off 11's hashes from this checkout, nor that release 3.0 passes in one run with
