@@ -39,6 +39,7 @@ include tb/probes.mk
 include tb/registers.mk
 include tb/recip.mk
 include doc/integration.mk
+include eco/check_hold.mk
 include eco/eco.mk
 include speed/speed.mk
 include spare/spare.mk
@@ -365,7 +366,7 @@ ir-estimate: $(IR_DIR)/$(IR_TEST).vcd
 	@grep -v 'feed points' $(IR_DIR)/ir_summary.txt
 	@! grep -qE 'misses|no bump' $(IR_DIR)/ir_summary.txt
 
-early: $(BUILD)/$(EARLY_STAGE)/$(EARLY_STAGE).odb
+early: $(BUILD)/$(EARLY_STAGE)/$(EARLY_STAGE).odb $(CHECK_DESIGN)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/$(EARLY_STAGE)/$(EARLY_STAGE).def
 
 # equivalence of a stage's netlist with the RTL, with scan held off
@@ -388,7 +389,7 @@ outline: $(BUILD)/scan_swap/scan_swap.odb
 # checks, the early sign-off on the placed design and the proof of its netlist
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-ci-signoff:
+ci-signoff: $(CHECK_DESIGN)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(THREADS) --out $(BUILD)/ci
 
 # The parts run side by side, each on its own share of the cores: release 1.0's sign-off
@@ -396,8 +397,9 @@ ci-signoff:
 # release 1.0, the speed grade and its spare-cell base with their checks. The grade's mutant pass
 # runs beside its bench and coverage on a share of its own, and the grade's two need five
 # threads each, since a run's bench build takes four of its cores. Release 1.0's floorplan and
-# the grade's sources come first, since the grade keeps release 1.0's pins. Release 2.1 shares
-# release 2.0's sources and bench.
+# the grade's sources come first, since the grade keeps release 1.0's pins, and with them the
+# check hold patch's synthesis and its test's failure on the RTL without the hold. Release 2.1
+# shares release 2.0's sources and bench.
 CI_SHARES ?= sources=6 grade_sources=5 grade_mutants=5 eco_bench=3 eco2_bench=3 lp_sources=5 lp_mutants=5 flow=2 grade_flow=2 spare_flow=2 lp_flow=2
 ci_threads = $(patsubst $(1)=%,%,$(filter $(1)=%,$(CI_SHARES)))
 
@@ -409,8 +411,9 @@ endef
 
 ci: power-views
 	@mkdir -p $(BUILD)/checks
-	@$(MAKE) --no-print-directory floorplan grade-source lp-source > $(BUILD)/checks/ci_start.log 2>&1 \
-	  || { tail -n 20 $(BUILD)/checks/ci_start.log; exit 1; }
+	@$(MAKE) --no-print-directory floorplan grade-source lp-source check-hold-synth check-hold-fails \
+	  > $(BUILD)/checks/ci_start.log 2>&1 || { tail -n 20 $(BUILD)/checks/ci_start.log; exit 1; }
+	@grep '^check hold:' $(BUILD)/checks/ci_start.log
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory eco-bench THREADS=$(call ci_threads,eco_bench) > $(BUILD)/checks/eco_bench.log 2>&1 & eco_bench=$$!; \
 	$(MAKE) --no-print-directory ci-signoff THREADS=$(call ci_threads,sources) > $(BUILD)/checks/ci_signoff.log 2>&1 & sources=$$!; \
@@ -499,7 +502,7 @@ endef
 SIGNOFF_LANE_THREADS ?= 7
 LANE = $(SIGNOFF_LANE_THREADS)
 
-signoff: $(BUILD)/final/$(TOP).gds eco-signoff-inputs grade-signoff-inputs spare-signoff-inputs eco2-signoff-inputs lp-signoff-inputs
+signoff: $(BUILD)/final/$(TOP).gds $(CHECK_DESIGN) eco-signoff-inputs grade-signoff-inputs spare-signoff-inputs eco2-signoff-inputs lp-signoff-inputs
 	@mkdir -p $(BUILD)/checks
 	@( failed=0; \
 	  $(call signoff_level,release 1.0,$(SIGNOFF_CONFIG),$(SIGNOFF_OUT),$(BUILD)/checks,$(MAKE) --no-print-directory,,$(LANE)); \
@@ -532,7 +535,7 @@ ECO2_RELEASE_OUT ?= build/signoff/$(ECO2)_release
 .PHONY: release-1.0 release-1.1 release-2.0 release-2.1 release-2.2
 release: release-1.0 release-1.1 release-2.0 release-2.1 release-2.2 release-3.0
 
-release-1.0: $(BUILD)/final/$(TOP).gds power-views views
+release-1.0: $(BUILD)/final/$(TOP).gds $(CHECK_DESIGN) power-views views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --release -j $(THREADS) --out $(RELEASE_OUT)
 
 release-1.1: eco-signoff-inputs
@@ -548,7 +551,7 @@ release-2.2: eco2-signoff-inputs
 	$(SIGNOFF) run $(ECO2_CONFIG) --release -j $(THREADS) --out $(ECO2_RELEASE_OUT)
 
 # picture of the sign-off's own drop at each cell supply pin, drawn as the estimate's
-signoff-ir-map:
+signoff-ir-map: $(CHECK_DESIGN)
 	@mkdir -p $(BUILD)/checks/ir_map
 	cp $(SIGNOFF_OUT)/ir/VDD.voltage.csv $(BUILD)/checks/ir_map/worst_VDD.csv
 	cp $(SIGNOFF_OUT)/ir/VSS.voltage.csv $(BUILD)/checks/ir_map/worst_VSS.csv

@@ -1,7 +1,7 @@
 # Release 1.1: functional ECO 1 on the final routed database of release 1.0
 #
-# The patch holds the RTL, model and bench change. It is applied to a copy of the sources,
-# the copy is synthesized, and the ECO stage brings the changed logic into release 1.0's
+# The patch holds the RTL, model and bench change. It is applied to a copy of the sources
+# after the check hold patch (eco/check_hold.mk), the copy is synthesized, and the ECO stage brings the changed logic into release 1.0's
 # layout. The released sources, constraints and flow scripts are not touched.
 
 ECO := eco1
@@ -26,13 +26,16 @@ ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_DES
 
 # patched copy of the sources
 $(ECO_SOURCE)/inputs.sha: FORCE
-	@{ sha256sum $(ECO_PATCH) eco/patched_design.py design.json; \
+	@{ sha256sum $(CHECK_PATCH) $(ECO_PATCH) eco/patched_design.py design.json; \
 	  find rtl model tb -type f | LC_ALL=C sort | xargs sha256sum; } | $(STAMP) $@
 
 $(ECO_DESIGN): $(ECO_SOURCE)/inputs.sha
 	@rm -rf $(ECO_SOURCE)/patched && mkdir -p $(ECO_SOURCE)/patched
 	@cp -r rtl model tb design.json $(ECO_SOURCE)/patched/
-	patch -p1 --quiet --no-backup-if-mismatch -d $(ECO_SOURCE)/patched < $(ECO_PATCH)
+	@for patch in $(CHECK_PATCH) $(ECO_PATCH); do \
+	  echo "patch $$patch"; \
+	  patch -p1 --quiet --no-backup-if-mismatch -d $(ECO_SOURCE)/patched < $$patch || exit 1; \
+	done
 	python3 eco/patched_design.py $(ECO_SOURCE)/patched/design.json $(ECO_SOURCE)/patched > $@
 
 eco-source: $(ECO_DESIGN)

@@ -1,7 +1,7 @@
 # Release 2.2: metal-only ECO 2 on the routed database of release 2.1
 #
 # The patch holds the RTL, model, bench and design description change. It is applied after
-# the clamp patch to a copy of release 2.1's sources, which is synthesized for the sign-off's
+# the check hold and clamp patches to a copy of release 2.1's sources, which is synthesized for the sign-off's
 # proofs. The layout change is cut by hand into release 2.1's routed netlist: its gates go onto
 # release 2.1's spare cells, and only their nets are rerouted.
 

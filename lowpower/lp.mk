@@ -1,7 +1,7 @@
 # Release 3.0: the low-power base of the 1002 MHz part, with release 2.2's function
 #
-# Release 1.0's sources are copied into the base's build folder, and the clamp patch, the
-# negative gate patch and the base's own power patches (lowpower/*.patch, in name order) are
+# Release 1.0's sources are copied into the base's build folder, and the check hold patch,
+# the clamp patch, the negative gate patch and the base's own power patches (lowpower/*.patch, in name order) are
 # applied to the copy in that order. The flow runs there at the grade's period with the spare
 # groups of release 2.1 and the base's own settings (lowpower/settings) read last. Released
 # builds are not touched.

@@ -1,5 +1,7 @@
+# Release 1.0: its layout is the flow's on rtl/; the design is the copy of the sources with the
+# check hold patch (eco/check_hold.mk), which synthesizes to the same netlist.
 include = "signoff/medora_trf.limits.toml"
-design = "design.json"
+design = "build/medora_trf/design.json"
 
 [files]
 synth = "build/medora_trf/synth/medora_trf.v"

@@ -1,7 +1,7 @@
 # Release 2.0: the 1002 MHz speed grade of release 1.1, in release 1.0's outline and pins
 #
-# Release 1.0's sources are copied into the grade's build folder and the clamp patch of
-# release 1.1 is applied to the copy, followed by the grade's own patches (speed/*.patch) in
+# Release 1.0's sources are copied into the grade's build folder and the check hold patch and
+# the clamp patch of release 1.1 are applied to the copy, followed by the grade's own patches (speed/*.patch) in
 # name order. The whole flow then runs there at the grade's period, with the grade's own
 # settings by stage (speed/settings) read after the released ones. Releases 1.0 and 1.1 keep
 # their folders, sources and settings.
@@ -11,7 +11,7 @@ GRADE_NAME := $(TOP)_$(GRADE)
 GRADE_BUILD := build/$(GRADE_NAME)
 GRADE_PERIOD_PS := 998
 GRADE_PERIOD_NS := 0.998
-GRADE_PATCHES := $(ECO_PATCH) $(sort $(wildcard speed/*.patch))
+GRADE_PATCHES := $(CHECK_PATCH) $(ECO_PATCH) $(sort $(wildcard speed/*.patch))
 GRADE_SOURCE := $(GRADE_BUILD)/source
 GRADE_DESIGN := $(GRADE_BUILD)/design.json
 GRADE_CONFIG := signoff/$(GRADE_NAME).toml
