@@ -435,6 +435,32 @@ reviewed before its work began.
        buses are a movable group of their own.
      - the SRAM rows of ``make power-groups`` for releases 2.2 and 3.0
 
+Finding on the test procedure
+=============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 32
+     - The shift procedure of the integration notes (section Test), entered with
+       clusters in the engine, stopped an RTL simulation on the engine's
+       issue-order assertion, during the shift and again in the first ``clk``
+       edges after it, before the synchronized reset had acted. The other
+       functional assertions were enabled by the synchronized reset alone.
+     - minor
+     - Every functional assertion is held off from power-up, and from any cycle
+       with ``scan_en`` or ``test_mode`` at 1, until the synchronized reset has
+       acted (``eco/check_hold.patch``, applied first to every release's
+       sources). No synthesized netlist changes.
+     - ``test=reset``, which ends with the procedure and fails without the hold
+       (``make check-hold-fails``); ``make check-hold-synth``; sign-off 12
+
 Coverage of the findings
 ========================
 

@@ -57,6 +57,31 @@ The measured figures of the releases are given side by side, each with its
 run, in the table Targets and results of the `README <../README.md>`_. Runs are named
 here as in the run table (Runs), which gives the commit and the record of each.
 
+Simulation checks across a scan shift
+=====================================
+
+Every release is built from a copy of its sources with ``eco/check_hold.patch``
+applied first, before the release's own patches; release 1.0's copy is made by
+``eco/check_hold.mk`` (from commit ``2f8f642``). The patch changes simulation alone:
+
+* The functional assertions of the engine, the pending queue, the scheduler, the
+  track output and the track store are held off from power-up, and from any cycle in
+  which ``scan_en`` or ``test_mode`` is 1, until the synchronized reset has acted.
+  The integration notes' shift procedure (section Test) can therefore be entered with
+  clusters in the engine, and the state that the shift leaves is judged only after
+  the reset.
+* The bench's ``reset`` run ends with that procedure: eight tracks with five clusters
+  each in the engine and the queue, ``clk`` stopped low, a shift of 40 to 59
+  ``scan_clk`` cycles with random ``scan_in``, a reset, the registers and the map
+  written again, and traffic checked against the model. Without the hold the run
+  stops on the engine's issue-order assertion (``make check-hold-fails``).
+
+The synthesized netlist of every release is byte-identical with and without the
+patch (``make check-hold-synth`` for release 1.0; the other releases' flows
+synthesize their patched copies), so no layout changed. While the checks are held,
+nothing in the RTL simulation judges the design's state: from power-up to the first
+reset, and from a shift to the reset after it.
+
 Release 1.0
 ===========
 
@@ -117,9 +142,6 @@ Weak points
   against 84.00 pF) and almost no via resistance (0.0172 ohm for a V1 cut in place of
   17.2 ohm). The SPEF of release 1.1 is the sign-off's own (Medora-TRF hand-off
   views, section Parasitics of the sign-off).
-* From an all-ones start of the RTL, five other assertions (in the engine, the queue
-  and the output) can fire before the first reset, as ``engine_slots_apart`` did.
-  The run throughput probe saw nine failures at five lines.
 * The reciprocal's worst error at the top of its range is -7,816 ppm, against
   ±3,895 ppm before it was made to truncate. Its effect on the quality of the fit
   was not studied (run reciprocal toward zero).
@@ -140,7 +162,8 @@ Changes
 -------
 
 The RTL, the model and the bench change by one patch, ``eco/noise_clamp.patch``,
-which ``make`` applies to a copy of the sources under ``build/medora_trf_eco1/``.
+which ``make`` applies to a copy of the sources under ``build/medora_trf_eco1/``, after
+the check hold patch.
 The sources, constraints and flow scripts of the checkout stay those of release 1.0.
 The patched copy is synthesized, and ``eco/netlist_diff.py`` finds the changed logic
 against release 1.0's routed netlist (240 register inputs, 48 gates and 10 ties).
@@ -227,8 +250,8 @@ Changes
 -------
 
 The grade has the RTL of release 1.1 and no RTL change of its own. ``make grade``
-copies release 1.0's sources into ``build/medora_trf_1002/``, applies the clamp patch
-and runs the whole flow there at 998 ps. Release 1.1 timed at 998 ps missed by
+copies release 1.0's sources into ``build/medora_trf_1002/``, applies the check hold
+and clamp patches and runs the whole flow there at 998 ps. Release 1.1 timed at 998 ps missed by
 11.0 ps on the interpolator (run speed grade start). Synthesis and repair at the new
 period closed that path with room to spare (runs speed grade trial 1a and 1b), and
 trial 2 brought the routed area back under release 1.0's (run speed grade trial 2).
@@ -464,8 +487,9 @@ Release 3.0
 
 Release 3.0 is the low-power base of the 1002 MHz part: release 2.2's function at 998
 ps in release 1.0's slot, with release 2.1's spare groups, drawing less power in each
-of the 36 slices. Its sources are a copy of release 1.0's with the clamp patch, the
-negative gate patch and ``lowpower/track_clock_gates.patch`` applied in that order.
+of the 36 slices. Its sources are a copy of release 1.0's with the check hold patch,
+the clamp patch, the negative gate patch and ``lowpower/track_clock_gates.patch``
+applied in that order.
 
 .. image:: ../runs/img/lp_routed.png
    :width: 100%

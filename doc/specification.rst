@@ -1453,7 +1453,11 @@ separated by commas, which then run one after the other.
      - full-range registers, stray clusters, unknown packets, map writes with two
        nodes in one bank, and saturated counts and sums
    * - ``reset``
-     - resets of 4 and 9.5 cycles at three phases in live traffic
+     - resets of 4 and 9.5 cycles at three phases in live traffic; then, in the bench
+       that every release builds (check hold patch), the shift procedure of the
+       Medora-TRF integration notes (section Test) entered with eight tracks'
+       clusters queued and in the engine, every assertion on, a reset, the
+       registers and the map written again, and traffic
    * - ``workload``
      - the sustained workload, which measures throughput
    * - ``virus``
