@@ -129,7 +129,8 @@ First review
        clusters already in the pipeline.
      - minor
      - A conversion register applies to clusters converted after the write.
-       Registers read at issue are order-free for clusters already queued.
+       Registers 5 to 19 are order-free for clusters already queued or in the
+       engine.
      - ``test=config_after_cluster``
 
 Second review

@@ -9,8 +9,9 @@ block of 347.76 by 88.56 um with a core of 345.6 by 86.4 um, 12 SRAM macros and
 about 58,000 cells (58,394 in the final netlist of sign-off 6, commit ``f74d725``).
 It runs on ``clk`` at 962 MHz and shifts its scan chains on ``scan_clk`` at 100 MHz.
 It takes a 128-bit packet stream from the cluster finder and sends each fitted track
-to the merger as one 256-bit word, one cluster every eight cycles when five or more
-tracks are interleaved.
+to the merger as one 256-bit word, one cluster every eight cycles while five or more
+tracks are ready at each slot, as when about twelve open tracks send their clusters in
+turn (Medora-TRF interface, section Throughput).
 
 These notes give what the chip needs to place, clock, reset, test and supply the
 copies. The function and the port protocol are in the Medora-TRF block specification
@@ -155,8 +156,9 @@ must change only while both clocks are stopped low. A shift runs in this order:
 3. Run ``scan_clk`` at up to 100 MHz. Drive ``scan_in`` and sample ``scan_out``
    within the 4 ns budgets of the section Pins. Hold ``rst_n`` high.
 4. Stop ``scan_clk`` low, lower ``scan_en``, then ``test_mode``.
-5. Start ``clk`` and reset the block before functional use, since its registers then
-   hold shifted data.
+5. Start ``clk``, reset the block, and write the configuration registers and the map
+   before functional use, since a shift changes the registers and can write the
+   SRAMs.
 
 ``scan_out`` is 0 whenever ``test_mode`` is 0. Chain N runs from ``scan_in[N]`` to
 ``scan_out[N]`` in horizontal band N of the core, counted from 0 at the south, with

@@ -81,8 +81,9 @@ ready are both 1.
 The cluster stream is driven by the cluster finder. Once it raises
 ``cluster_valid`` it must hold the beat until the beat is taken. ``cluster_ready``
 may fall in any cycle, and falls while the packet held in the input register
-has no room in its track's FIFO. The block accepts at most one packet per
-cycle.
+has no room in its track's FIFO. The input register holds two packets, so the
+port takes one more beat behind a packet that has no room before
+``cluster_ready`` falls. The block accepts at most one packet per cycle.
 
 The track stream is driven by the block. A word, once offered, stays on
 ``track_data`` with ``track_valid`` at 1 until the merger takes it. The only
@@ -158,7 +159,7 @@ track, as the block specification defines them. A track that received no
 cluster reports its seed. The two counts are those at the cycle in which the
 word is loaded into the output register. They include every packet accepted
 before the cluster with the last flag (or the closing seed) was accepted, and
-no packet accepted after the word was first offered.
+no packet accepted at or after the edge that loads the word.
 
 A configuration packet that writes a negative value to a variance or noise
 register is accepted like any other configuration packet. Nothing else is seen
@@ -193,22 +194,23 @@ Where requests meet
        in the same cycle as a write never occurs. A cluster that is queued or
        in the engine when a map write is accepted can see the old or the new
        nodes, in any mixture of lookups A and B, so that order is free. Every
-       lookup of a cluster accepted after the map write was written sees the
-       new nodes. A map write is applied to a known set of clusters only when
-       no cluster is queued or in the engine: every seeded track has had its
-       last cluster and its word has been taken on the track port.
+       lookup of a cluster accepted after the map write sees the new nodes. A
+       map write is applied to a known set of clusters only when no cluster is
+       queued or in the engine: every seeded track has had its last cluster
+       and its word has been taken on the track port.
    * - track store
      - engine read, engine write-back, seed write, output read
      - The engine's read and write-back take fixed slots of the modulo
        schedule. Seed writes and output reads take the other cycles. A track's
        read-out follows its last write-back, and a seed is written only after
-       the previous track of its number was read out, so no two requesters
-       ever use one track number out of order.
+       the merger has taken the word of the previous track of its number, so
+       no two requesters ever use one track number out of order.
    * - track number
      - seed, clusters, read-out
      - Entries of one track issue in stream order. A seed waits at the head of
-       its FIFO until the previous track of its number has been read out,
-       while other tracks go on issuing. Read-out order among tracks is free.
+       its FIFO until the merger has taken the word of the previous track of
+       its number, while other tracks go on issuing. Read-out order among
+       tracks is free.
    * - pending queue RAMs
      - push from the front end, pop at issue
      - Entries alternate between the two RAMs. In a cycle where a push and a
@@ -218,10 +220,13 @@ Where requests meet
    * - configuration registers
      - front end writes, engine and scheduler reads
      - Conversion registers (addresses 0 to 4) apply exactly to the packets
-       converted after the write. Registers 5 to 19 are read at issue, so a
-       cluster queued before the write can see either value; one accepted
-       after the write, once the write's own cycle has passed, sees the new
-       value. From release 1.1 a negative write to a variance or noise
+       converted after the write. The engine reads each of registers 5 to 14
+       once for a cluster, at its own step after issue (the four map registers
+       together, for both lookups), and the scheduler reads registers 15 to 19
+       when it writes a seed. A cluster or seed that is queued or in the
+       engine when one of them is written can see either value, for each
+       register on its own. One accepted after the write, once the write's
+       own cycle has passed, sees the new value. From release 1.1 a negative write to a variance or noise
        register (addresses 9, 10 and 12 to 19) stores zero, and the clusters
        that see the write use zero. From release 2.2 a write to the gate with
        bit 23 set is refused, so no cluster sees it.
@@ -231,14 +236,20 @@ Where requests meet
        read out. While the output register is empty, a track is picked two
        cycles after its last write-back, so a track whose last update is
        written back at least II cycles before any other's is read out first.
-       Among tracks that finish closer together the order is free.
+       Among tracks that finish closer together the order is free. While a
+       word waits on the port no track is picked. After the merger takes it,
+       the next is picked round-robin among the tracks finished by then.
 
 Throughput
 ==========
 
-The block is built with four lanes (``LANES = 4``). It sustains one cluster
-every eight cycles (II = 8) when five or more tracks are interleaved, with seeds
-arriving among the clusters. With six lanes the same holds at one cluster every
+The block is built with four lanes (``LANES = 4``). It takes one cluster every
+eight cycles (II = 8) while five or more tracks are ready at each slot. A stream
+keeps them ready when its tracks send their clusters in turn, with about twelve
+tracks open as in the sustained workload of the testbench. Fewer tracks,
+clusters out of turn and seeds that reuse the number of a track still in flight
+lose slots, because the port holds a packet whose FIFO is full while other FIFOs
+run empty, and a seed waits for the previous word of its number. With six lanes the same holds at one cluster every
 five cycles with seven tracks, as the specification's throughput table gives for
 every lane count. The sustained workload of the testbench measures the figure
 ``cycles_per_cluster`` in steady state.

@@ -151,9 +151,11 @@ Configuration registers
 
 Every register is cleared by reset. Writes to other addresses are ignored. The
 conversion registers (0 to 4) are read by the packet unpacker and apply to every
-packet converted after the write. The others are read by the engine and the
-scheduler when an entry is issued, so clusters already queued when one of them
-is written can see either value.
+packet converted after the write. The others are read by the engine once for a
+cluster, each at its own step after issue, and the seed variances by the
+scheduler when it writes a seed, so a cluster or seed already queued or in the
+engine when one of them is written can see either value, for each register on
+its own.
 
 The variance and noise registers (r_y, r_z, q_ms, q_s0, q_c and p0_y to p0_t,
 addresses 9, 10 and 12 to 19) never hold a negative value. A write whose data
@@ -789,7 +791,9 @@ Refit loop
 
 The loop runs from the cycle in which the scheduler issues a cluster to the
 first cycle in which the track's updated words can be read from the track
-store. Its bound is 40 cycles. The plan's budget is below; the engine's own
+store. It starts when the engine takes the cluster at issue. The time that the
+cluster spends in the front end and the pending queue before that is outside
+it. Its bound is 40 cycles. The plan's budget is below; the engine's own
 cycle count for each LANES is in the section Modulo schedule.
 
 .. list-table::
@@ -840,9 +844,16 @@ order between them follows from the round-robin rule alone.
 
 Seeds take no issue slot, because they use no lane and no map lookup. When a
 track's head is a seed with both entries present, the scheduler waits until the
-previous track of that number has been read out, then pops both entries and
-writes the seed into the track store in a free track-store cycle. One seed is
-handled at a time.
+merger has taken the word of the previous track of that number, then pops both
+entries and writes the seed into the track store in a free track-store cycle. One
+seed is handled at a time: from one seed's write into the track store to the
+next takes at least six cycles (the candidate's check, the pop of both entries,
+the queue read and the write request), and more where the launch meets an issue
+pick or the write waits for a free track-store cycle. The output reads out one
+track at a time, at least seven cycles a word with the merger ready (pick,
+track-store request, two read cycles, offer, free and settle). At five to eight
+lanes, where II is six to four, the rates of the table below therefore need
+tracks of two or more clusters.
 
 Throughput
 ----------
@@ -990,8 +1001,8 @@ released.
 A reset clears the track tables, the queue pointers, the counts, the
 configuration registers and every valid bit. The map, queue and track-store
 macros keep their contents. After a reset the configuration registers must be
-written again. The map need not be, except after power-up. A cluster for a
-track seeded before the reset is dropped and counted.
+written again. The map need not be, except after power-up or a scan shift. A
+cluster for a track seeded before the reset is dropped and counted.
 
 A map update applies to a known set of clusters only when no cluster is queued
 or in the engine. The user sees that point when every seeded track has had its
