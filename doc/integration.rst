@@ -495,13 +495,13 @@ front end's keep 100 ps of setup slack or more at SS for a later fix (run record
 Open items
 ==========
 
-Sign-off 10 (commit ``6a2e64c``) gives SIGNOFF PASS for releases 1.0, 1.1 and 2.0 in one
-run, and the project's floorplan, clock, scan shift and reset checks pass on all three
-layouts. Release 1.1's worst setup slack is +30.0 ps at SS, its hold +9.6 ps at FF, its
-drop 1.52% on VDD and 1.29% on VSS at 41.65 mW. The sign-off's IR drop has been analysed
+Sign-off 12 (commit ``2f8f642``) gives SIGNOFF PASS for releases 1.0, 1.1, 2.0, 2.1, 2.2
+and 3.0 in one run, and the project's floorplan, clock, scan shift and reset checks pass
+on all six layouts. Release 1.1's worst setup slack is +30.0 ps at SS, its hold +9.6 ps
+at FF, its drop 1.52% on VDD and 1.29% on VSS at 41.65 mW. The sign-off's IR drop has been analysed
 only at the worst bump phase of each rail that the estimate found with the power virus.
 The timing models do not hold the shift mode, and no chip router has read the abstract
 yet.
 
-The README's Status section says which of releases 2.1 and 2.2 are signed off, by which
-sign-off and commit.
+The README's Status section says which releases are signed off, by which sign-off and
+commit.

@@ -10,7 +10,8 @@ is the speed grade's production base, with spare cells in its base layers, and
 release 2.2 is a metal-only ECO on release 2.1. Release 3.0 is the next production
 base of the 1002 MHz part, with release 2.2's function in its RTL and less power.
 ``make signoff`` builds the six from one checkout and signs them off in two lanes side
-by side.
+by side; sign-off 12 (commit ``2f8f642``) signed off all six in one run and reproduced
+each release's figures.
 
 .. list-table::
    :header-rows: 1
@@ -50,8 +51,8 @@ by side.
      - its own with release 2.1's spare groups and per-track clock gates
        (``lowpower/``), in release 1.0's die, core and pins
      - layout of ``cc5ef5a``
-     - the level's own sign-off runs, SIGNOFF PASS (run record "Release 3.0:
-       low-power base trials"); sign-off 12 is still to be run
+     - the level's own sign-off runs (run record "Release 3.0: low-power base
+       trials"), reproduced by sign-off 12
 
 The measured figures of the releases are given side by side, each with its
 run, in the table Targets and results of the `README <../README.md>`_. Runs are named
@@ -534,7 +535,9 @@ root, as in release 2.2. A second whole run with ``--record`` wrote the level's 
 pass (skew 62.8 ps at SS, SLVT 11.2%). The sustained workload draws 38.21 mW against
 40.41, and its cells 12.9% less than release 2.2's. The worst per-track gate enable keeps
 +144.4 ps at SS. ``make lp-equivalence`` proves the final netlist equal to the patched
-RTL, and ``make lp-liberty-check`` passes all 12 comparisons at each corner.
+RTL, and ``make lp-liberty-check`` passes all 12 comparisons at each corner. Sign-off 12
+signed the level off with the other five from one checkout, on the same layout and with
+the same figures.
 
 Weak points
 -----------
@@ -556,5 +559,4 @@ Weak points
   100% of cycles though their values change in under 1%.
 * The probe ``make issue-slots`` reads ``u_pending_queue.stored_count``, which release
   3.0 has moved into each track's block; it runs on releases 1.0 to 2.2 only.
-* Sign-off 12, which builds all six levels from a clean checkout, has not been run.
 

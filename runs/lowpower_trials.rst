@@ -320,5 +320,5 @@ checks of the sign-off; only the adopted layout was, in the whole runs of the
 level. The hold-cell and read-bus levers were measured, not set: no setting tried
 moved hold cells out of the 1,580 to 2,040 range without costing more area in tree
 and repair buffers, and the read buses' 0.35 mW were left where placement put
-them. Sign-off 12, which builds all six levels from one checkout, has not been
-run.
+them. Sign-off 12 later built all six levels from one checkout and signed them
+off (run record "Sign-off 12").

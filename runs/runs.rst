@@ -369,3 +369,15 @@ built.
      - 0
      - 16,496 (utilization 55.66%)
      - lowpower_trials.rst
+   * - sign-off 12 (releases 1.0 to 3.0, check hold patch in every level)
+     - ``2f8f642``
+     - ``make signoff`` from a clean checkout with an empty build folder: SIGNOFF PASS for
+       the six releases in one run, own checks pass on the six layouts; releases 1.0 to
+       2.2 byte-identical with sign-off 11, release 3.0 with the layout of ``cc5ef5a``
+     - +31.7 (3.0; 2.1 and 2.2: +35.2, 2.0: +35.0, 1.0: +32.3, 1.1: +30.0)
+     - 0
+     - +10.9 (3.0; 2.0: +10.6, 2.1 and 2.2: +10.2, 1.0 and 1.1: +9.6)
+     - none left by the router
+     - 0
+     - 16,496 (3.0), 16,494 (2.1 and 2.2)
+     - signoff_12.rst

@@ -17,22 +17,23 @@ which a negative value written to a variance or noise register stores zero. Rele
 function at 998 ps in release 1.0's die, core and pins and a layout of its own
 (`speed/`). Release 2.1 is release 2.0 with 41 spare-cell groups in its base layers
 (`spare/`), and release 2.2 (`eco/eco2.mk`) is a metal-only ECO on release 2.1, cut by
-hand into five spare gates, that refuses a negative gate write. Both are commit `5e26cc7`,
-which sign-off 11 built and signed off. Release 3.0 (`lowpower/`) is the next production
-base of the 1002 MHz part: release 2.2's function in its RTL, with a clock gate for each
-track's state, in a layout of its own that draws 40.78 mW under the power virus against
-43.08 mW. Its layout is that of commit `cc5ef5a`; sign-off 12, which is to sign off all
-six, has not been run. What each release changed, its own targets and its weak points
-are given in the [release notes](doc/release_notes.rst).
+hand into five spare gates, that refuses a negative gate write. Release 3.0 (`lowpower/`)
+is the next production base of the 1002 MHz part: release 2.2's function in its RTL, with
+a clock gate for each track's state, in a layout of its own that draws 40.78 mW under the
+power virus against 43.08 mW. Every release is built from a copy of its sources with
+`eco/check_hold.patch` applied first, which holds the RTL's functional assertions off
+across a scan shift until the reset and changes no netlist. Sign-off 12 built all six
+from commit `2f8f642` and signed them off. What each release changed, its own targets and
+its weak points are given in the [release notes](doc/release_notes.rst).
 
 ## Targets and results
 
-Every column but release 3.0's is from sign-off 11 (`make signoff` from a clean checkout
-of `5e26cc7`, `runs/signoff_11.rst`), unless a row names another run. Release 3.0's
-column is from the level's own whole sign-off run on the layout of `cc5ef5a` (`make
-lp-signoff`, SIGNOFF PASS, `runs/lowpower_trials.rst`). Releases 1.0, 1.1 and 2.0
-rebuilt byte-identical with sign-off 10 and read the same figures; release 1.0's are in
-the release notes.
+Every column is from sign-off 12 (`make signoff` from a clean checkout of `2f8f642`,
+`runs/signoff_12.rst`), unless a row names another run. It rebuilt releases 1.0 to 2.2
+byte-identical with sign-off 11 and release 3.0 with its layout adopted at `cc5ef5a`, and
+read the same figures as those runs; the rows of own measurements (ECO bounds, hand-off
+views, throughput, 3.0's workload power) come from the runs of the release notes. Release
+1.0's figures are in the release notes.
 
 | target | specification | release 3.0 | release 2.2 | release 2.1 | release 2.0 | release 1.1 |
 |---|---|---|---|---|---|---|
@@ -60,20 +61,16 @@ both modes, and no hierarchical timing applies.
 
 ## Status
 
-Releases 1.0 to 2.2 are signed off. Sign-off 11 (`make signoff` from a clean checkout of
-`5e26cc7` with an empty build folder, `runs/signoff_11.rst`) gave SIGNOFF PASS for
-releases 1.0, 1.1, 2.0, 2.1 and 2.2 in one run, the project's floorplan, clock, scan shift
-and reset checks passed on the five layouts, and the release bars of releases 2.1 and
-2.2 pass on its build.
-
-Release 3.0 is not yet signed off with the others. The whole sign-off of its level
-alone on the layout of `cc5ef5a` (`make lp-signoff SIGNOFF_ARGS=--record`, which wrote
-its row of `runs/signoff.csv`) gave SIGNOFF PASS with 30 checks, `power_mw` among them
-at 40.78 mW against the goal of 41.5, and the four own checks pass on its layout. Sign-off 12 (`make signoff SIGNOFF_ARGS=--record`
-over six levels, about four hours) and release 3.0's release bars (`make release-3.0`)
-have not been run, so it is not yet shown that releases 1.0 to 2.2 still rebuild with
-sign-off 11's hashes from this checkout, nor that release 3.0 passes in one run with
-them. `signoff/pending` is empty. Open:
+Releases 1.0 to 3.0 are signed off. Sign-off 12 (`make signoff SIGNOFF_ARGS=--record`
+from a clean checkout of `2f8f642` with an empty build folder, `runs/signoff_12.rst`)
+gave SIGNOFF PASS for all six releases in one run, and the project's floorplan, clock,
+scan shift and reset checks passed on the six layouts. Its sources carry the check hold
+patch in every level; synthesis is byte-identical with and without it, and every final
+DEF equals sign-off 11's, or for release 3.0 the layout adopted at `cc5ef5a`.
+Release 3.0's release bars pass on the same build (`signoff run
+signoff/medora_trf_lp.toml --release`, the command of `make release-3.0`). The bars of
+releases 1.0 to 2.2 were last run before the check hold patch, on the layouts that
+sign-off 12 rebuilt byte-identical. `signoff/pending` is empty. Open:
 
 - Release 3.0's cell area, 9,169.9 um2, is 2.1 um2 over release 2.1's, and its routed
   utilization 55.66% is 0.01 points over its own aim of 55.65%.
@@ -156,7 +153,9 @@ stage or target in the speed grade's or release 2.1's folder (`make grade-libert
 `make spare-control-slack`, `make spare-check-spare-fails`). `make release` runs the
 sign-off's release bars on the six builds.
 
-Release 1.1's own make targets are `make eco-test-fails` (the new bench test failing on
+`make check-hold-synth` shows that release 1.0's copy of the sources with the check hold
+patch synthesizes to the flow's netlist byte for byte, and `make check-hold-fails` that the
+patch's bench test fails on the RTL without the hold. Release 1.1's own make targets are `make eco-test-fails` (the new bench test failing on
 release 1.0's RTL), `make eco-equivalence` (the ECO's final netlist against the patched
 RTL) and `make eco-liberty-check` (its timing models against its flat block). Release
 2.2's are `make eco2-test-fails`, `make eco2-equivalence` (with `make
@@ -175,7 +174,7 @@ integration-spares` renew the tables of the integration notes from a finished bu
 
 The repository holds the RTL (`rtl/`, top `medora_trf`), the reference model and
 testbench (`model/`, `tb/`), the constraints (`constraints/`), the flow scripts, settings
-and own checks (`flow/`), ECO 1 and ECO 2 (`eco/`), the speed grade (`speed/`), its
+and own checks (`flow/`), ECO 1, ECO 2 and the check hold patch (`eco/`), the speed grade (`speed/`), its
 spare-cell base (`spare/`), the low-power base (`lowpower/`), everything that names a tool (`tools/`), the sign-off
 configurations, locked limits and pending list (`signoff/`), the documents (`doc/`), the
 committed views (`views/`, with `views/release_1.1/`, `views/release_2.0/`,
