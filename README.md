@@ -95,32 +95,39 @@ Required tools:
 The test command, run by CI on every landing, is `make ci`. It runs eleven parts side by
 side, each on its own share of the cores (`CI_SHARES`). Most of each sign-off part's
 time is one compiler process that builds the bench, so the parts use far fewer cores
-than their shares. On a clean checkout of `b125381` CI passed in 1,148 s (19.1 minutes)
-on an otherwise quiet machine:
+than their shares. Before the parts start, CI builds release 1.0's floorplan and the
+patched copies of the sources, synthesizes release 1.0's copy with the check hold patch and
+compares it with the flow's netlist byte for byte (`make check-hold-synth`), and runs the
+patch's test on the RTL without the hold, which must fail (`make check-hold-fails`). On a
+clean checkout of `d53e914` CI passed in 1,579 s (26.3 minutes) on an otherwise quiet
+machine, counted from the parts' start:
 
 | part | threads | ended by |
 |---|---|---|
-| the sign-off command on release 1.0's sources (`lock`, `design`, `bench`, `coverage`, `mutants`) | 6 | 1,046 s (mutants 1,043 s) |
-| the same on the speed grade's patched sources at 998 ps, without `mutants`; release 2.1 has the same sources | 5 | 1,046 s (coverage 1,002 s) |
-| the speed grade's `mutants`, a sign-off run of its own | 5 | 1,109 s (1,106 s) |
-| release 1.1's patched bench (`lock`, `design`, `bench`) | 3 | 1,109 s (985 s) |
-| release 2.2's patched bench, and its new test failing on release 2.1's RTL | 3 | 1,109 s (1,013 s) |
-| release 3.0's sources (`lock`, `design`, `bench`, `coverage`) | 5 | 1,109 s (coverage 1,040 s) |
-| release 3.0's `mutants`, a sign-off run of its own | 5 | 1,137 s (1,135 s) |
-| release 1.0's flow through scan stitching with the constraint, macro, supply, floorplan and scan checks, the scan shift simulation through all 16 chains, the four-state reset simulation (each with its fail demonstration), the early sign-off on the placed DEF in both modes and the equivalence proof of the placed netlist | 2 | 323 s |
-| the same flow, checks, simulations, early sign-off and proof for the speed grade | 2 | 328 s |
-| release 2.1's flow through scan stitching with the same checks, the spare groups' check with its fail demonstration, the shift simulation with every spare flop and with one spare's scan enable tied low (which must fail), reset, and the early sign-off | 2 | 328 s |
-| release 3.0's flow through scan stitching with the floorplan, spare and scan checks and their fail demonstrations, the shift and reset simulations, the early sign-off and the equivalence proof of the placed netlist with the spare flops tied low | 2 | 351 s |
+| the sign-off command on release 1.0's patched sources (`lock`, `design`, `bench`, `coverage`, `mutants`) | 6 | 1,496 s (mutants 1,488 s) |
+| the same on the speed grade's patched sources at 998 ps, without `mutants`; release 2.1 has the same sources | 5 | 1,496 s (coverage 1,394 s) |
+| the speed grade's `mutants`, a sign-off run of its own | 5 | 1,547 s (1,542 s) |
+| release 1.1's patched bench (`lock`, `design`, `bench`) | 3 | 1,547 s (1,377 s) |
+| release 2.2's patched bench, and its new test failing on release 2.1's RTL | 3 | 1,547 s (1,384 s) |
+| release 3.0's sources (`lock`, `design`, `bench`, `coverage`) | 5 | 1,547 s (coverage 1,415 s) |
+| release 3.0's `mutants`, a sign-off run of its own | 5 | 1,552 s (1,547 s) |
+| release 1.0's flow through scan stitching with the constraint, macro, supply, floorplan and scan checks, the scan shift simulation through all 16 chains, the four-state reset simulation (each with its fail demonstration), the early sign-off on the placed DEF in both modes and the equivalence proof of the placed netlist | 2 | 469 s |
+| the same flow, checks, simulations, early sign-off and proof for the speed grade | 2 | 473 s |
+| release 2.1's flow through scan stitching with the same checks, the spare groups' check with its fail demonstration, the shift simulation with every spare flop and with one spare's scan enable tied low (which must fail), reset, and the early sign-off | 2 | 473 s |
+| release 3.0's flow through scan stitching with the floorplan, spare and scan checks and their fail demonstrations, the shift and reset simulations, the early sign-off and the equivalence proof of the placed netlist with the spare flops tied low | 2 | 531 s |
 
 The mutant passes set the time. Each builds the bench once more, and the bench of
-releases 1.1 to 3.0 takes 15 to 17 minutes of one compiler process, because with
+releases 1.1 to 3.0 takes most of a part's time in one compiler process, because with
 the noise-clamp test its main initial process is one function in a C++ file of 180,000
-lines. Release 2.2's test runs in a process of its own, so that this file does not grow:
-called from the main process it made the file 238,009 lines long, and CI took 2,156 s
-(design review row 26). Before `022e5e2` the grade's mutant build waited in one sign-off
-run's core pool for its bench and coverage builds, and CI took 2,001 s (section
-Continuous integration of the [release notes](doc/release_notes.rst)). CI has 52 s in
-hand, and its floor is one bench build (1,162 s on `1022164`).
+lines. The tests of release 2.2 and of the check hold run in processes of their own, so
+that this file does not grow: release 2.2's, called from the main process, made the file
+238,009 lines long, and CI took 2,156 s (design review row 26). Before `022e5e2` the
+grade's mutant build waited in one sign-off run's core pool for its bench and coverage
+builds, and CI took 2,001 s (section Continuous integration of the [release
+notes](doc/release_notes.rst)). On `b125381`, before the check hold patch, CI passed in
+1,148 s on another machine; this run's flows, which the patch does not touch, took about
+45% longer than there (469 s against 323 s), so most of the difference is the machine's,
+but the two causes were not measured apart. CI's limit is three hours.
 
 The stages run one by one with `make synth floorplan pdn scan_swap place_global
 scan_stitch place_detail cts route_global route_detail eco gds`, each with a saved
