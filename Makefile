@@ -403,34 +403,41 @@ ci-signoff: $(CHECK_DESIGN)
 CI_SHARES ?= sources=6 grade_sources=5 grade_mutants=5 eco_bench=3 eco2_bench=3 lp_sources=5 lp_mutants=5 flow=2 grade_flow=2 spare_flow=2 lp_flow=2
 ci_threads = $(patsubst $(1)=%,%,$(filter $(1)=%,$(CI_SHARES)))
 
+# The flows run at a lower priority. Each sign-off part's bench build ends in one long compiler
+# process, eleven of them side by side, and these set CI's time, while the flows have time to
+# spare.
+CI_FLOW_NICE ?= nice -n 10
+
 # prints a part's results and leaves a failure in status: $(call ci_report,TITLE,LOG)
 define ci_report
 	echo "$(1):"; \
 	grep -E '^(PASS|FAIL|ERROR|OPEN) |^SIGNOFF' $(2) || { tail -n 20 $(2); status=1; }
 endef
 
-ci: power-views
+ci:
 	@mkdir -p $(BUILD)/checks
-	@$(MAKE) --no-print-directory floorplan grade-source lp-source check-hold-synth check-hold-fails \
+	@date +%s > $(BUILD)/checks/ci_start_time
+	@$(MAKE) --no-print-directory power-views floorplan grade-source lp-source check-hold-synth check-hold-fails \
 	  > $(BUILD)/checks/ci_start.log 2>&1 || { tail -n 20 $(BUILD)/checks/ci_start.log; exit 1; }
 	@grep '^check hold:' $(BUILD)/checks/ci_start.log
-	@start=$$(date +%s); \
+	@start=$$(cat $(BUILD)/checks/ci_start_time); \
+	echo "start steps: ended by $$(( $$(date +%s) - start )) s"; \
 	$(MAKE) --no-print-directory eco-bench THREADS=$(call ci_threads,eco_bench) > $(BUILD)/checks/eco_bench.log 2>&1 & eco_bench=$$!; \
 	$(MAKE) --no-print-directory ci-signoff THREADS=$(call ci_threads,sources) > $(BUILD)/checks/ci_signoff.log 2>&1 & sources=$$!; \
 	$(MAKE) --no-print-directory grade-bench THREADS=$(call ci_threads,grade_sources) > $(BUILD)/checks/grade_bench.log 2>&1 & grade_sources=$$!; \
 	$(MAKE) --no-print-directory grade-mutants THREADS=$(call ci_threads,grade_mutants) > $(BUILD)/checks/grade_mutants.log 2>&1 & grade_mutants=$$!; \
-	$(MAKE) --no-print-directory grade-ci THREADS=$(call ci_threads,grade_flow) > $(BUILD)/checks/grade_flow.log 2>&1 & grade_flow=$$!; \
-	$(MAKE) --no-print-directory spare-ci THREADS=$(call ci_threads,spare_flow) > $(BUILD)/checks/spare_flow.log 2>&1 & spare_flow=$$!; \
+	$(CI_FLOW_NICE) $(MAKE) --no-print-directory grade-ci THREADS=$(call ci_threads,grade_flow) > $(BUILD)/checks/grade_flow.log 2>&1 & grade_flow=$$!; \
+	$(CI_FLOW_NICE) $(MAKE) --no-print-directory spare-ci THREADS=$(call ci_threads,spare_flow) > $(BUILD)/checks/spare_flow.log 2>&1 & spare_flow=$$!; \
 	$(MAKE) --no-print-directory eco2-ci THREADS=$(call ci_threads,eco2_bench) > $(BUILD)/checks/eco2_bench.log 2>&1 & eco2_bench=$$!; \
 	$(MAKE) --no-print-directory lp-bench THREADS=$(call ci_threads,lp_sources) > $(BUILD)/checks/lp_bench.log 2>&1 & lp_sources=$$!; \
 	$(MAKE) --no-print-directory lp-mutants THREADS=$(call ci_threads,lp_mutants) > $(BUILD)/checks/lp_mutants.log 2>&1 & lp_mutants=$$!; \
-	$(MAKE) --no-print-directory lp-ci THREADS=$(call ci_threads,lp_flow) > $(BUILD)/checks/lp_flow.log 2>&1 & lp_flow=$$!; \
+	$(CI_FLOW_NICE) $(MAKE) --no-print-directory lp-ci THREADS=$(call ci_threads,lp_flow) > $(BUILD)/checks/lp_flow.log 2>&1 & lp_flow=$$!; \
 	status=0; \
-	{ $(MAKE) ci-flow check-floorplan-fails CHECK_STAGE=scan_stitch THREADS=$(call ci_threads,flow) && \
-	  $(MAKE) scan-shift scan-shift-fails reset-sim reset-sim-fails SIM_STAGE=scan_stitch THREADS=$(call ci_threads,flow) && \
-	  $(MAKE) early EARLY_STAGE=scan_stitch THREADS=$(call ci_threads,flow) && \
-	  $(MAKE) equivalence PROOF_STAGE=scan_stitch THREADS=$(call ci_threads,flow); } || status=1; \
-	echo "release 1.0 flow: $$(( $$(date +%s) - start )) s"; \
+	{ $(CI_FLOW_NICE) $(MAKE) ci-flow check-floorplan-fails CHECK_STAGE=scan_stitch THREADS=$(call ci_threads,flow) && \
+	  $(CI_FLOW_NICE) $(MAKE) scan-shift scan-shift-fails reset-sim reset-sim-fails SIM_STAGE=scan_stitch THREADS=$(call ci_threads,flow) && \
+	  $(CI_FLOW_NICE) $(MAKE) early EARLY_STAGE=scan_stitch THREADS=$(call ci_threads,flow) && \
+	  $(CI_FLOW_NICE) $(MAKE) equivalence PROOF_STAGE=scan_stitch THREADS=$(call ci_threads,flow); } || status=1; \
+	echo "release 1.0 flow: ended by $$(( $$(date +%s) - start )) s"; \
 	wait $$grade_flow || status=1; \
 	echo "release 2.0 flow: ended by $$(( $$(date +%s) - start )) s"; \
 	sed -n '/^flow checks\|^floorplan check\|^scan shift\|^reset\|^SIGNOFF\|PASS\|FAIL/p' $(BUILD)/checks/grade_flow.log | tail -n 40; \
@@ -465,6 +472,7 @@ ci: power-views
 	wait $$lp_mutants || status=1; \
 	echo "release 3.0 mutants: ended by $$(( $$(date +%s) - start )) s"; \
 	$(call ci_report,release 3.0 mutants,$(BUILD)/checks/lp_mutants.log); \
+	echo "ci: ended by $$(( $$(date +%s) - start )) s"; \
 	test $$status -eq 0; \
 	echo "ci: passed"
 
