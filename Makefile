@@ -69,7 +69,7 @@ endef
 .PHONY: synth floorplan pdn scan_swap spare place_global scan_stitch place_detail cts route_global route_detail eco gds \
 	clock-check ci-flow flow-checks \
 	check-floorplan check-floorplan-fails check-spare-fails spare-scan-fails scan-shift scan-shift-fails reset-sim \
-	reset-sim-fails ir-estimate early equivalence outline versions clean ci ci-signoff FORCE \
+	reset-sim-fails ir-estimate early equivalence outline versions clean ci ci-signoff ci-mutants FORCE \
 	signoff eco-signoff eco-signoff-inputs release signoff-ir-map own-floorplan own-clock own-scan_shift own-reset
 
 synth: $(SYNTH_NETLIST)
@@ -387,26 +387,29 @@ outline: $(BUILD)/scan_swap/scan_swap.odb
 
 # continuous integration: sign-off of the sources, the flow through scan stitching, its
 # checks, the early sign-off on the placed design and the proof of its netlist
-CI_CHECKS ?= lock,design,bench,coverage,mutants
+CI_CHECKS ?= lock,design,bench,coverage
 
 ci-signoff: $(CHECK_DESIGN)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(THREADS) --out $(BUILD)/ci
 
-# The parts run side by side, each on its own share of the cores: release 1.0's sign-off
-# checks, the speed grade's, the patched benches of releases 1.1 and 2.2, and the flows of
-# release 1.0, the speed grade and its spare-cell base with their checks. The grade's mutant pass
-# runs beside its bench and coverage on a share of its own, and the grade's two need five
-# threads each, since a run's bench build takes four of its cores. Release 1.0's floorplan and
-# the grade's sources come first, since the grade keeps release 1.0's pins, and with them the
-# check hold patch's synthesis and its test's failure on the RTL without the hold. Release 2.1
-# shares release 2.0's sources and bench.
-CI_SHARES ?= sources=6 grade_sources=5 grade_mutants=5 eco_bench=3 eco2_bench=3 lp_sources=5 lp_mutants=5 flow=2 grade_flow=2 spare_flow=2 lp_flow=2
+ci-mutants: $(CHECK_DESIGN)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only mutants -j $(THREADS) --out $(BUILD)/ci_mutants
+
+# The parts run side by side, each on its own share of the cores: the sign-off checks of
+# releases 1.0, 2.0 and 3.0, the patched benches of releases 1.1 and 2.2, and the flows of
+# releases 1.0, 2.0, 2.1 and 3.0 with their checks. Release 2.1 shares release 2.0's sources
+# and bench. A run's bench build takes four of its cores, so each mutant pass is a sign-off
+# run of its own beside its release's bench and coverage. The sign-off parts start as soon as
+# the patched sources are written. The flows start after release 1.0's floorplan, since the
+# grade keeps release 1.0's pins, and the check hold patch's synthesis and its test's failure
+# on the RTL without the hold run in release 1.0's flow part.
+CI_SHARES ?= sources=6 mutants=5 grade_sources=5 grade_mutants=5 eco_bench=3 eco2_bench=3 lp_sources=5 lp_mutants=5 flow=2 grade_flow=2 spare_flow=2 lp_flow=2
 ci_threads = $(patsubst $(1)=%,%,$(filter $(1)=%,$(CI_SHARES)))
 
-# The flows run at a lower priority. Each sign-off part's bench build ends in one long compiler
-# process, eleven of them side by side, and these set CI's time, while the flows have time to
-# spare.
-CI_FLOW_NICE ?= nice -n 10
+# Each sign-off part's bench build ends in one long compiler process, eleven of them side by
+# side on 15 cores, and these set CI's time. The flows run at the lowest priority, on the cores
+# that the builds leave, since they have time to spare.
+CI_FLOW_NICE ?= nice -n 19
 
 # prints a part's results and leaves a failure in status: $(call ci_report,TITLE,LOG)
 define ci_report
@@ -414,63 +417,68 @@ define ci_report
 	grep -E '^(PASS|FAIL|ERROR|OPEN) |^SIGNOFF' $(2) || { tail -n 20 $(2); status=1; }
 endef
 
+# waits for a part, prints when it ended, and leaves a failure in status:
+# $(call ci_wait,TITLE,VARIABLE)
+define ci_wait
+	wait $$$(2) || status=1; \
+	echo "$(1): ended by $$(( $$(date +%s) - start )) s"
+endef
+
 ci:
 	@mkdir -p $(BUILD)/checks
 	@date +%s > $(BUILD)/checks/ci_start_time
-	@$(MAKE) --no-print-directory power-views floorplan grade-source lp-source check-hold-synth check-hold-fails \
+	@$(MAKE) --no-print-directory power-views check-hold-source eco-source grade-source eco2-source lp-source \
 	  > $(BUILD)/checks/ci_start.log 2>&1 || { tail -n 20 $(BUILD)/checks/ci_start.log; exit 1; }
-	@grep '^check hold:' $(BUILD)/checks/ci_start.log
 	@start=$$(cat $(BUILD)/checks/ci_start_time); \
-	echo "start steps: ended by $$(( $$(date +%s) - start )) s"; \
-	$(MAKE) --no-print-directory eco-bench THREADS=$(call ci_threads,eco_bench) > $(BUILD)/checks/eco_bench.log 2>&1 & eco_bench=$$!; \
+	echo "patched sources: ended by $$(( $$(date +%s) - start )) s"; \
+	$(MAKE) --no-print-directory ci-mutants THREADS=$(call ci_threads,mutants) > $(BUILD)/checks/ci_mutants.log 2>&1 & mutants=$$!; \
+	$(MAKE) --no-print-directory grade-mutants THREADS=$(call ci_threads,grade_mutants) > $(BUILD)/checks/grade_mutants.log 2>&1 & grade_mutants=$$!; \
+	$(MAKE) --no-print-directory lp-mutants THREADS=$(call ci_threads,lp_mutants) > $(BUILD)/checks/lp_mutants.log 2>&1 & lp_mutants=$$!; \
 	$(MAKE) --no-print-directory ci-signoff THREADS=$(call ci_threads,sources) > $(BUILD)/checks/ci_signoff.log 2>&1 & sources=$$!; \
 	$(MAKE) --no-print-directory grade-bench THREADS=$(call ci_threads,grade_sources) > $(BUILD)/checks/grade_bench.log 2>&1 & grade_sources=$$!; \
-	$(MAKE) --no-print-directory grade-mutants THREADS=$(call ci_threads,grade_mutants) > $(BUILD)/checks/grade_mutants.log 2>&1 & grade_mutants=$$!; \
-	$(CI_FLOW_NICE) $(MAKE) --no-print-directory grade-ci THREADS=$(call ci_threads,grade_flow) > $(BUILD)/checks/grade_flow.log 2>&1 & grade_flow=$$!; \
-	$(CI_FLOW_NICE) $(MAKE) --no-print-directory spare-ci THREADS=$(call ci_threads,spare_flow) > $(BUILD)/checks/spare_flow.log 2>&1 & spare_flow=$$!; \
+	$(MAKE) --no-print-directory eco-bench THREADS=$(call ci_threads,eco_bench) > $(BUILD)/checks/eco_bench.log 2>&1 & eco_bench=$$!; \
 	$(MAKE) --no-print-directory eco2-ci THREADS=$(call ci_threads,eco2_bench) > $(BUILD)/checks/eco2_bench.log 2>&1 & eco2_bench=$$!; \
 	$(MAKE) --no-print-directory lp-bench THREADS=$(call ci_threads,lp_sources) > $(BUILD)/checks/lp_bench.log 2>&1 & lp_sources=$$!; \
-	$(MAKE) --no-print-directory lp-mutants THREADS=$(call ci_threads,lp_mutants) > $(BUILD)/checks/lp_mutants.log 2>&1 & lp_mutants=$$!; \
-	$(CI_FLOW_NICE) $(MAKE) --no-print-directory lp-ci THREADS=$(call ci_threads,lp_flow) > $(BUILD)/checks/lp_flow.log 2>&1 & lp_flow=$$!; \
 	status=0; \
-	{ $(CI_FLOW_NICE) $(MAKE) ci-flow check-floorplan-fails CHECK_STAGE=scan_stitch THREADS=$(call ci_threads,flow) && \
+	$(CI_FLOW_NICE) $(MAKE) --no-print-directory floorplan THREADS=$(call ci_threads,flow) > $(BUILD)/checks/ci_floorplan.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/checks/ci_floorplan.log; status=1; }; \
+	echo "release 1.0 floorplan: ended by $$(( $$(date +%s) - start )) s"; \
+	$(CI_FLOW_NICE) $(MAKE) --no-print-directory grade-ci THREADS=$(call ci_threads,grade_flow) > $(BUILD)/checks/grade_flow.log 2>&1 & grade_flow=$$!; \
+	$(CI_FLOW_NICE) $(MAKE) --no-print-directory spare-ci THREADS=$(call ci_threads,spare_flow) > $(BUILD)/checks/spare_flow.log 2>&1 & spare_flow=$$!; \
+	$(CI_FLOW_NICE) $(MAKE) --no-print-directory lp-ci THREADS=$(call ci_threads,lp_flow) > $(BUILD)/checks/lp_flow.log 2>&1 & lp_flow=$$!; \
+	{ $(CI_FLOW_NICE) $(MAKE) --no-print-directory check-hold-synth check-hold-fails > $(BUILD)/checks/check_hold.log 2>&1 \
+	    || { tail -n 20 $(BUILD)/checks/check_hold.log; false; } && \
+	  grep '^check hold:' $(BUILD)/checks/check_hold.log && \
+	  $(CI_FLOW_NICE) $(MAKE) ci-flow check-floorplan-fails CHECK_STAGE=scan_stitch THREADS=$(call ci_threads,flow) && \
 	  $(CI_FLOW_NICE) $(MAKE) scan-shift scan-shift-fails reset-sim reset-sim-fails SIM_STAGE=scan_stitch THREADS=$(call ci_threads,flow) && \
 	  $(CI_FLOW_NICE) $(MAKE) early EARLY_STAGE=scan_stitch THREADS=$(call ci_threads,flow) && \
 	  $(CI_FLOW_NICE) $(MAKE) equivalence PROOF_STAGE=scan_stitch THREADS=$(call ci_threads,flow); } || status=1; \
 	echo "release 1.0 flow: ended by $$(( $$(date +%s) - start )) s"; \
-	wait $$grade_flow || status=1; \
-	echo "release 2.0 flow: ended by $$(( $$(date +%s) - start )) s"; \
+	$(call ci_wait,release 2.0 flow,grade_flow); \
 	sed -n '/^flow checks\|^floorplan check\|^scan shift\|^reset\|^SIGNOFF\|PASS\|FAIL/p' $(BUILD)/checks/grade_flow.log | tail -n 40; \
 	grep -q '^grade ci: passed' $(BUILD)/checks/grade_flow.log || { tail -n 20 $(BUILD)/checks/grade_flow.log; status=1; }; \
-	wait $$spare_flow || status=1; \
-	echo "release 2.1 flow: ended by $$(( $$(date +%s) - start )) s"; \
+	$(call ci_wait,release 2.1 flow,spare_flow); \
 	sed -n '/^flow checks\|^floorplan check\|^scan shift\|^reset\|^SIGNOFF\|^FAIL\|PASS  spare/p' $(BUILD)/checks/spare_flow.log | tail -n 40; \
 	grep -q '^spare ci: passed' $(BUILD)/checks/spare_flow.log || { tail -n 20 $(BUILD)/checks/spare_flow.log; status=1; }; \
-	wait $$lp_flow || status=1; \
-	echo "release 3.0 flow: ended by $$(( $$(date +%s) - start )) s"; \
+	$(call ci_wait,release 3.0 flow,lp_flow); \
 	sed -n '/^flow checks\|^floorplan check\|^scan shift\|^reset\|^SIGNOFF\|^FAIL\|PASS  spare/p' $(BUILD)/checks/lp_flow.log | tail -n 40; \
 	grep -q '^lp ci: passed' $(BUILD)/checks/lp_flow.log || { tail -n 20 $(BUILD)/checks/lp_flow.log; status=1; }; \
-	wait $$sources || status=1; \
-	echo "release 1.0 sign-off checks: ended by $$(( $$(date +%s) - start )) s"; \
+	$(call ci_wait,release 1.0 sign-off checks,sources); \
 	$(call ci_report,release 1.0 sign-off checks,$(BUILD)/checks/ci_signoff.log); \
-	wait $$grade_sources || status=1; \
-	echo "release 2.0 sign-off checks: ended by $$(( $$(date +%s) - start )) s"; \
+	$(call ci_wait,release 1.0 mutants,mutants); \
+	$(call ci_report,release 1.0 mutants,$(BUILD)/checks/ci_mutants.log); \
+	$(call ci_wait,release 2.0 sign-off checks,grade_sources); \
 	$(call ci_report,release 2.0 sign-off checks,$(BUILD)/checks/grade_bench.log); \
-	wait $$grade_mutants || status=1; \
-	echo "release 2.0 mutants: ended by $$(( $$(date +%s) - start )) s"; \
+	$(call ci_wait,release 2.0 mutants,grade_mutants); \
 	$(call ci_report,release 2.0 mutants,$(BUILD)/checks/grade_mutants.log); \
-	wait $$eco_bench || status=1; \
-	echo "release 1.1 bench: ended by $$(( $$(date +%s) - start )) s"; \
+	$(call ci_wait,release 1.1 bench,eco_bench); \
 	$(call ci_report,release 1.1 bench,$(BUILD)/checks/eco_bench.log); \
-	wait $$eco2_bench || status=1; \
-	echo "release 2.2 bench: ended by $$(( $$(date +%s) - start )) s"; \
+	$(call ci_wait,release 2.2 bench,eco2_bench); \
 	$(call ci_report,release 2.2 bench,$(BUILD)/checks/eco2_bench.log); \
 	grep 'negative_gate: fails' $(BUILD)/checks/eco2_bench.log || { tail -n 20 $(BUILD)/checks/eco2_bench.log; status=1; }; \
-	wait $$lp_sources || status=1; \
-	echo "release 3.0 sign-off checks: ended by $$(( $$(date +%s) - start )) s"; \
+	$(call ci_wait,release 3.0 sign-off checks,lp_sources); \
 	$(call ci_report,release 3.0 sign-off checks,$(BUILD)/checks/lp_bench.log); \
-	wait $$lp_mutants || status=1; \
-	echo "release 3.0 mutants: ended by $$(( $$(date +%s) - start )) s"; \
+	$(call ci_wait,release 3.0 mutants,lp_mutants); \
 	$(call ci_report,release 3.0 mutants,$(BUILD)/checks/lp_mutants.log); \
 	echo "ci: ended by $$(( $$(date +%s) - start )) s"; \
 	test $$status -eq 0; \

@@ -15,4 +15,4 @@ $(POWER_VIEWS)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib flow/ir/libert
 	python3 flow/ir/liberty_without_power.py $< $@
 
 # every run of the sign-off reads them, the early one and CI's included
-signoff early ci-signoff: $(SRAM_POWER_VIEWS)
+signoff early ci-signoff ci-mutants: $(SRAM_POWER_VIEWS)
