@@ -249,7 +249,7 @@ changes, and the budgets.
        the split recorded. The grade's mutant pass runs as a sign-off run of
        its own, since in one run's core pool its bench build waited for two
        others (``022e5e2``).
-     - the CI time in the README: 1,141 s on a clean checkout of ``022e5e2``
+     - CI time and split in the README
    * - 21
      - The limits called ``cells`` a ceiling, where the size check allows 1.5
        times it. The 962 MHz limits have the same wording.
@@ -461,6 +461,31 @@ Finding on the test procedure
        sources). No synthesized netlist changes.
      - ``test=reset``, which ends with the procedure and fails without the hold
        (``make check-hold-fails``); ``make check-hold-synth``; sign-off 12
+
+Finding on continuous integration
+=================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 33
+     - ``make ci`` took 1,347 s on a clean checkout of ``75b159c``, over the
+       20-minute aim, and the README gave a time counted from the parts' start
+       with another limit in the aim's place. The four flows shared the cores
+       with the eleven bench builds, whose last compile sets the time, and
+       release 1.0's mutant build waited in its run's core pool.
+     - minor
+     - The flows run at nice 19, the sign-off parts start as soon as the
+       patched sources are written, and release 1.0's mutant pass is a sign-off
+       run of its own (``make ci-mutants``). ``make ci`` prints each part's end
+       and its whole time, counted from its start.
+     - CI time and split in the README; run record "CI time"
 
 Coverage of the findings
 ========================

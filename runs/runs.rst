@@ -381,3 +381,14 @@ built.
      - 0
      - 16,496 (3.0), 16,494 (2.1 and 2.2)
      - signoff_12.rst
+   * - CI time (runs A to H of ``make ci``)
+     - ``75b159c`` to ``3a0bf1d``
+     - the CI flows through scan stitching, unchanged; ``make ci`` from 1,347 s to
+       1,092 s from its start to its end
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - ci_time.rst

@@ -78,6 +78,9 @@ sign-off 12 rebuilt byte-identical. `signoff/pending` is empty. Open:
   (within the floorplan check's 53% plus or minus 3).
 - Release 2.2's cut is written for release 2.1's netlist; a later base needs its cut
   written again (release notes).
+- CI ends about 108 s inside its 20-minute aim on a machine with 15 cores, a margin that
+  rests on the machine's speed. In one of eight runs the sign-off command's mutant pass
+  could not start a bench run (`Text file busy`), and CI failed (run record "CI time").
 
 The figures of this README come from the runs and commits named in the table and in the
 CI section below.
@@ -92,42 +95,43 @@ Required tools:
 - OpenROAD, Yosys, Verilator and KLayout
 - the ASAP7 kit, read from `$FLOW_HOME/platforms/asap7`
 
-The test command, run by CI on every landing, is `make ci`. It runs eleven parts side by
-side, each on its own share of the cores (`CI_SHARES`). Most of each sign-off part's
-time is one compiler process that builds the bench, so the parts use far fewer cores
-than their shares. Before the parts start, CI builds release 1.0's floorplan and the
-patched copies of the sources, synthesizes release 1.0's copy with the check hold patch and
-compares it with the flow's netlist byte for byte (`make check-hold-synth`), and runs the
-patch's test on the RTL without the hold, which must fail (`make check-hold-fails`). On a
-clean checkout of `d53e914` CI passed in 1,579 s (26.3 minutes) on an otherwise quiet
-machine, counted from the parts' start:
+The test command, run by CI on every landing, is `make ci`, and CI aims at 20 minutes.
+`make ci` writes the patched copies of the sources that the releases build, and then runs
+its parts side by side, each on its own share of the cores (`CI_SHARES`). The sign-off
+parts set the time. Each builds the bench once, and the build ends in one compiler
+process, because the bench's main initial process is one function in a C++ file of about
+180,000 lines for releases 1.1 to 3.0. Release 3.0's bench file alone took 832 s to
+compile (run record "CI time"). Eleven such builds run side by side, and the flows run
+at the lowest priority (`CI_FLOW_NICE`) on the cores that the builds leave. The tests of
+release 2.2 and of the check hold run in processes of their own, so that this file does
+not grow. On a clean
+checkout of `3a0bf1d`, `make ci` passed in 1,092 s (18.2 minutes) from its start to its
+end, within the 20-minute aim, on an otherwise quiet machine with 15 cores (run H of the
+run record "CI time"):
 
-| part | threads | ended by |
+| step | threads | ended by |
 |---|---|---|
-| the sign-off command on release 1.0's patched sources (`lock`, `design`, `bench`, `coverage`, `mutants`) | 6 | 1,496 s (mutants 1,488 s) |
-| the same on the speed grade's patched sources at 998 ps, without `mutants`; release 2.1 has the same sources | 5 | 1,496 s (coverage 1,394 s) |
-| the speed grade's `mutants`, a sign-off run of its own | 5 | 1,547 s (1,542 s) |
-| release 1.1's patched bench (`lock`, `design`, `bench`) | 3 | 1,547 s (1,377 s) |
-| release 2.2's patched bench, and its new test failing on release 2.1's RTL | 3 | 1,547 s (1,384 s) |
-| release 3.0's sources (`lock`, `design`, `bench`, `coverage`) | 5 | 1,547 s (coverage 1,415 s) |
-| release 3.0's `mutants`, a sign-off run of its own | 5 | 1,552 s (1,547 s) |
-| release 1.0's flow through scan stitching with the constraint, macro, supply, floorplan and scan checks, the scan shift simulation through all 16 chains, the four-state reset simulation (each with its fail demonstration), the early sign-off on the placed DEF in both modes and the equivalence proof of the placed netlist | 2 | 469 s |
-| the same flow, checks, simulations, early sign-off and proof for the speed grade | 2 | 473 s |
-| release 2.1's flow through scan stitching with the same checks, the spare groups' check with its fail demonstration, the shift simulation with every spare flop and with one spare's scan enable tied low (which must fail), reset, and the early sign-off | 2 | 473 s |
-| release 3.0's flow through scan stitching with the floorplan, spare and scan checks and their fail demonstrations, the shift and reset simulations, the early sign-off and the equivalence proof of the placed netlist with the spare flops tied low | 2 | 531 s |
+| the patched copies of the sources of releases 1.0, 1.1, 2.0, 2.2 and 3.0 (release 2.1 has release 2.0's) | 1 | 2 s |
+| the sign-off command on release 1.0's patched sources (`lock`, `design`, `bench`, `coverage`) | 6 | 467 s |
+| release 1.0's `mutants`, a sign-off run of its own | 5 | 569 s |
+| the same on the speed grade's patched sources at 998 ps (`lock`, `design`, `bench`, `coverage`) | 5 | 956 s |
+| the speed grade's `mutants` | 5 | 1,066 s |
+| release 1.1's patched bench (`lock`, `design`, `bench`) | 3 | 947 s |
+| release 2.2's patched bench, and its new test failing on release 2.1's RTL | 3 | 954 s (the failing test by 1,068 s) |
+| release 3.0's sources (`lock`, `design`, `bench`, `coverage`) | 5 | 980 s |
+| release 3.0's `mutants` | 5 | 1,089 s |
+| release 1.0's floorplan, which the other flows keep | 2 | 14 s |
+| release 1.0's copy with the check hold patch synthesized and compared with the flow's netlist byte for byte (`make check-hold-synth`), and the patch's test run on the RTL without the hold, which must fail (`make check-hold-fails`); then release 1.0's flow through scan stitching with the constraint, macro, supply, floorplan and scan checks, the scan shift simulation through all 16 chains, the four-state reset simulation (each with its fail demonstration), the early sign-off on the placed DEF in both modes and the equivalence proof of the placed netlist | 2 | 572 s |
+| the same flow, checks, simulations, early sign-off and proof for the speed grade | 2 | 572 s |
+| release 2.1's flow through scan stitching with the same checks, the spare groups' check with its fail demonstration, the shift simulation with every spare flop and with one spare's scan enable tied low (which must fail), reset, and the early sign-off | 2 | 572 s |
+| release 3.0's flow through scan stitching with the floorplan, spare and scan checks and their fail demonstrations, the shift and reset simulations, the early sign-off and the equivalence proof of the placed netlist with the spare flops tied low | 2 | 604 s |
 
-The mutant passes set the time. Each builds the bench once more, and the bench of
-releases 1.1 to 3.0 takes most of a part's time in one compiler process, because with
-the noise-clamp test its main initial process is one function in a C++ file of 180,000
-lines. The tests of release 2.2 and of the check hold run in processes of their own, so
-that this file does not grow: release 2.2's, called from the main process, made the file
-238,009 lines long, and CI took 2,156 s (design review row 26). Before `022e5e2` the
-grade's mutant build waited in one sign-off run's core pool for its bench and coverage
-builds, and CI took 2,001 s (section Continuous integration of the [release
-notes](doc/release_notes.rst)). On `b125381`, before the check hold patch, CI passed in
-1,148 s on another machine; this run's flows, which the patch does not touch, took about
-45% longer than there (469 s against 323 s), so most of the difference is the machine's,
-but the two causes were not measured apart. CI's limit is three hours.
+The mutant passes of releases 2.0 and 3.0 end last. Their builds start after a larger
+Verilator run on the mutated RTL, and about 100 s of mutant runs follow the build. The
+large compiles of releases 1.1 to 3.0 took 853 to 931 s in that run, so the margin of
+108 s to the aim rests on the machine's speed. In one run of eight in that record, release
+1.0's mutant pass failed because the sign-off command could not start a bench run (`Text
+file busy`); the same checkout passed when run again.
 
 The stages run one by one with `make synth floorplan pdn scan_swap place_global
 scan_stitch place_detail cts route_global route_detail eco gds`, each with a saved
